@@ -105,7 +105,7 @@ final: detail_route
 		$(OPENROAD) flow/final.tcl
 
 gds: final
-	@$(STAGE) gds "flow/gds.py flow/fill_activ.py $(BUILD_DIR)/6_final.def" \
+	@$(STAGE) gds "flow/gds.py flow/fill_activ.py flow/fill_metal.py $(BUILD_DIR)/6_final.def" \
 		$(PYTHON_EXE) flow/gds.py --def $(BUILD_DIR)/6_final.def --top $(TOP) \
 		--out $(BUILD_DIR)/6_final.gds --work $(BUILD_DIR)/gds
 
@@ -119,7 +119,7 @@ SIGNOFF_OUT := build/signoff/craterlet
 
 signoff: gds layout_picture
 	@set -o pipefail; status=0; \
-	signoff run signoff/craterlet.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
+	signoff run signoff/craterlet.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -18,6 +18,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
 
+# a register far from its branch gets a slow edge at the typical corner, so
+# long clock wires get a buffer
+repair_clock_nets -max_wire_length $cts_max_wire
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -147,7 +147,16 @@ def main():
         sys.exit(f"fill_activ.py failed, see {work / 'fill_activ.log'}")
     print((work / "fill_activ.log").read_text().strip())
 
-    flattened = flatten_extras(filled, args.top, design_cells, args.out)
+    dense = work / "dense.gds"
+    with open(work / "fill_metal.log", "w") as log:
+        result = subprocess.run([sys.executable, str(Path(__file__).parent / "fill_metal.py"), "--in", str(filled),
+                                 "--out", str(dense), "--layer", "10", "--layer", "30", "--outline", "RM_IHPSG13"],
+                                stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        sys.exit(f"fill_metal.py failed, see {work / 'fill_metal.log'}")
+    print((work / "fill_metal.log").read_text().strip())
+
+    flattened = flatten_extras(dense, args.top, design_cells, args.out)
     print(f"flattened {flattened} seal ring and fill instances into {args.top}, wrote {args.out}")
 
 

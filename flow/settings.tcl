@@ -97,6 +97,7 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+set cts_max_wire 400
 set macro_clock_port core_clk
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
@@ -104,7 +105,7 @@ set macro_clock_lead 1.0
 set macro_tap_delay 0.15
 set hold_margin 0.1
 set shift_sdc constraints/shift.sdc
-set shift_hold_margin 0.25
+set shift_hold_margin 0.2
 set hold_buffer_percent 20
 set line_bus_ports {line_fp line_a_data[*] line_b_data[*]}
 set line_hold_cell sg13g2_dlygate4sd3_1
@@ -118,7 +119,7 @@ set spare_reach 150.0
 set spare_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_and2_1 sg13g2_xor2_1}
 
 # routing
-set route_setup_margin 0.15
+set route_setup_margin 0.25
 set route_cap_margin 25
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
