@@ -540,6 +540,14 @@ release returns ``0x5643``.
 Frame alignment
 ~~~~~~~~~~~~~~~
 
+After ``rst_n`` rises, the core side leaves reset on the second rising
+``core_clk`` edge and ends the datapath reset on the third. The bus side leaves
+the datapath reset on the second rising ``sys_clk`` edge after that, and
+samples ``sys_fp`` from the next rising edge on: a pulse that is high only on
+earlier ``sys_clk`` edges is ignored, and the datapath aligns to the next one.
+The same holds after a soft reset, counted from the ``core_clk`` edge on which
+``DATAPATH_RESET`` falls.
+
 After any reset, the datapath drops system bytes until ``sys_fp`` is seen.
 ``sys_fp`` is then expected every 9,720 cycles. A missing pulse is bridged by
 the internal count. A pulse at any other time is a displaced frame pulse: the

@@ -251,20 +251,49 @@ def check_layers(block, settings_path):
 
     high_wires = set()
     for net in block.getNets():
-        wire = net.getWire()
-        if net.getSigType() in ("POWER", "GROUND") or wire is None:
+        if net.getSigType() in ("POWER", "GROUND"):
             continue
-        for shape in wire_shapes(wire):
-            if shape.isVia():
-                via = shape.getTechVia()
-                layer = via.getTopLayer() if via is not None else None
-            else:
-                layer = shape.getTechLayer()
-            if layer is None:
-                continue
-            if layer.getRoutingLevel() > 0 and layer.getName() not in SIGNAL_LAYERS:
-                high_wires.add(net.getName())
+        layers = []
+        wire = net.getWire()
+        if wire is not None:
+            for shape in wire_shapes(wire):
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    layers.append(via.getTopLayer() if via is not None else None)
+                else:
+                    layers.append(shape.getTechLayer())
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    via = shape.getTechVia() or shape.getBlockVia()
+                    layers.append(via.getTopLayer() if via is not None else None)
+                else:
+                    layers.append(shape.getTechLayer())
+        if any(layer is not None and layer.getRoutingLevel() > 0 and layer.getName() not in SIGNAL_LAYERS
+               for layer in layers):
+            high_wires.add(net.getName())
     record(not high_wires, "signal wires", f"{len(high_wires)} nets above Metal5 {sorted(high_wires)[:5]}")
+
+    # a chip port sits on the bond pad of its own I/O cell, which is drawn in
+    # TopMetal2; any other port pin above Metal5 would be a signal there
+    on_pads = 0
+    stray = []
+    for bterm in block.getBTerms():
+        net = bterm.getNet()
+        pads = [iterm.getInst().getBBox() for iterm in (net.getITerms() if net else [])
+                if iterm.getInst().getMaster().isPad() or iterm.getInst().getMaster().getType().startswith("COVER")]
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getRoutingLevel() == 0 or layer.getName() in SIGNAL_LAYERS:
+                    continue
+                if any(pad.xMin() <= box.xMin() and box.xMax() <= pad.xMax()
+                       and pad.yMin() <= box.yMin() and box.yMax() <= pad.yMax() for pad in pads):
+                    on_pads += 1
+                else:
+                    stray.append(f"{bterm.getName()} on {layer.getName()}")
+    record(not stray, "port pins",
+           f"{on_pads} pins above Metal5 on their own bond pads, {len(stray)} elsewhere {stray[:3]}")
 
 
 def tied_off(iterm):

@@ -24,6 +24,8 @@ FLOORPLAN_ITEMS = [
     "keep-out cells",
     "keep-out rows",
     "keep-out wires and straps",
+    "signal wires",
+    "port pins",
 ] + [f"{kind} {side}" for side in ("west", "north", "east", "south") for kind in ("pads", "pad sites")]
 FLOORPLAN_LINE = re.compile(r"^(PASS|FAIL) ([^:]+): (.*)$")
 FLOORPLAN_OTHER = [

@@ -65,3 +65,9 @@ own-checks-bad:
 	$(call expect_failure,wire_in_keepout,keep-out wires and straps,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/wire_in_keepout.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case pads_swapped --out $(OWN_BAD)/pads_swapped.odb
 	$(call expect_failure,pads_swapped,pads west,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/pads_swapped.odb $(TARGET_INPUTS))
+
+# signal wires and port pins above Metal5
+	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case wire_on_topmetal --out $(OWN_BAD)/wire_on_topmetal.odb
+	$(call expect_failure,wire_on_topmetal,signal wires,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/wire_on_topmetal.odb $(TARGET_INPUTS))
+	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case port_pin_in_core --out $(OWN_BAD)/port_pin_in_core.odb
+	$(call expect_failure,port_pin_in_core,port pins,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/port_pin_in_core.odb $(TARGET_INPUTS))

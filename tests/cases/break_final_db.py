@@ -84,6 +84,31 @@ def swap_pads(block):
     return "swapped the sys_fp and rst_n pads between the west and south edges"
 
 
+def wire_on_topmetal(block):
+    net = next(net for net in block.getNets() if net.getSigType() == "SIGNAL" and net.getWire() is not None)
+    wire = net.getWire()
+    encoder = odb.dbWireEncoder()
+    encoder.append(wire)
+    encoder.newPath(block.getDataBase().getTech().findLayer("TopMetal1"), "ROUTED")
+    die = block.getDieArea()
+    middle = (die.yMin() + die.yMax()) // 2
+    encoder.addPoint(die.xMin() + 400000, middle)
+    encoder.addPoint(die.xMin() + 500000, middle)
+    encoder.end()
+    return f"added a TopMetal1 segment of {net.getName()}"
+
+
+def port_pin_in_core(block):
+    bterm = next(bterm for bterm in block.getBTerms() if bterm.getSigType() == "SIGNAL")
+    pin = odb.dbBPin_create(bterm)
+    die = block.getDieArea()
+    x = (die.xMin() + die.xMax()) // 2
+    y = (die.yMin() + die.yMax()) // 2
+    odb.dbBox_create(pin, block.getDataBase().getTech().findLayer("TopMetal2"), x, y, x + 10000, y + 10000)
+    pin.setPlacementStatus("PLACED")
+    return f"added a TopMetal2 pin of port {bterm.getName()} in the middle of the die"
+
+
 CASES = {
     "no_spares": remove_spares,
     "no_decap": remove_decap,
@@ -91,6 +116,8 @@ CASES = {
     "strap_in_keepout": strap_into_keepout,
     "wire_in_keepout": wire_into_keepout,
     "pads_swapped": swap_pads,
+    "wire_on_topmetal": wire_on_topmetal,
+    "port_pin_in_core": port_pin_in_core,
 }
 
 
