@@ -333,12 +333,40 @@ height is what the pad-limited die leaves after a 45 um gap to the pads,
 1,186.92 um on the row grid, so the die is 2,064 by 1,920 um. Trial synthesis
 gave far fewer cells than the estimate of 31,000, so the core at this size
 is below the 52% target (45% after global placement) and the die is
-pad-limited. The keep-out is the monitor's, so the core is not shrunk below
-what the pads already pay for.
+pad-limited. A smaller core would not make the die smaller.
 
 The keep-out is 300 by 300 um at the core's south-east corner. It has no rows,
 cells, signal wires or power straps, and receives the same fill as the rest of
 the die. Its two pad sites are the two easternmost of the south edge.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that shows the BIST fail flags only once a
+test is done (d3aaa4f). The outline is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 2,064, 1,920
+     - 2,064 x 1,920
+   * - Core
+     - 365.28, 366.66
+     - 1,698.72, 1,553.58
+     - 1,333.44 x 1,186.92
+   * - Keep-out
+     - 1,398.72, 366.66
+     - 1,698.72, 666.66
+     - 300 x 300
+
+A later RTL change needs a reason from a report, a design review finding or a
+failing test, and the design review lists it with that reason.
 
 Pinout
 ------
