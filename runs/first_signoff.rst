@@ -5,9 +5,8 @@ First full sign-off run
 ``FIFO_DEPTH`` 32 with six threads, and ``signoff run signoff/craterlet.toml``
 started at 20:43 on that build. The RTL is the one committed at 91edc6e. The
 flow scripts are those of commit 6c9f3f4 before its last margin changes to
-the global-route and shift-hold stages. The run had not finished when this
-record was written. The checks below had reported, and the rest (drc,
-mutants, goals and others) had not.
+the global-route and shift-hold stages. The sign-off run took 49 minutes with
+six jobs and ended in SIGNOFF FAIL.
 
 Flow figures from the same build:
 
@@ -29,7 +28,8 @@ Flow figures from the same build:
 
 Checks that passed: lock, design, size, structure, antenna, equiv, rtl,
 parasitics, corners, placement, bench, coverage, grid, power, lvs (23 of 23),
-macros, constrained, exceptions, sdc and ir. The static drop at the peak
+macros, constrained, exceptions, sdc, ir and goals. Mutants stayed open on
+their pending row (25 of 30). The static drop at the peak
 workload's power is 0.52% on VDD and 0.55% on VSS, against 1.6%.
 
 Checks that failed, with the tool's lines:
@@ -51,6 +51,10 @@ Checks that failed, with the tool's lines:
    FAIL  routing      5 of 6 items passed
      fail top_layer: 48 nets above Metal5: core_clk on TopMetal2 at 988.000 105.000 um,
           line_a_data[0] on TopMetal2 at 1255.000 1815.000 um, ...
+   FAIL  drc          density: M2Fil.h and M3Fil.h, Metal2 23.2% and Metal3 24.1%
+          in the two 800 um windows over the logic channel between the north
+          and middle macro rows (at least 25%)
+   ERROR record       runs/signoff.csv has no row for craterlet
    FAIL  gatesim      16 of 18 items passed
      fail synth/test=requests: fails from seed1, seed2, seed3, ones: BIST_STATUS reset
           value: register 0x15 reads 0x3f00, expected 0x0000
@@ -63,8 +67,9 @@ The setup miss is a commit-controller path into the lookup's bank address,
 in functional mode and a plain core-clock path in shift. The next run raises
 the setup margin of the repair after global routing, repairs capacitance with
 a larger margin, and raises the shift hold margin. The clock slew miss is two
-line-output registers at the end of a long bus-clock branch, and is not yet
-addressed.
+line-output registers hung on a bus-clock branch net of 241 fF. The density
+miss is in the channel where the kit's fill steps its squares too far apart
+for the narrow gaps between signal wires.
 
 The gate-level miss is a real fault of the RTL. The BIST collars' fail flags
 are cleared only when a test starts, so from a random or all-ones power-up

@@ -52,3 +52,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 router markers, kit DRC not yet reported
      - 315,368
+   * - Second full sign-off (second_signoff)
+     - 86703b1 with the flow changes listed there, RTL of d3aaa4f
+     - GDS, sign-off complete
+     - -0.027 (signoff, extracted)
+     - -0.027
+     - +0.0006 (shift, typical)
+     - 0
+     - 0 (kit DRC with density)
+     - 370,314
