@@ -28,7 +28,6 @@ estimate_parasitics -placement
 # every buffer output of the core clock tree, from the pad onwards
 set tree_outputs {}
 set front [list [[lindex [pad_pin $macro_clock_port p2c] 1] getNet]]
-set front_nets $front
 while {[llength $front] > 0} {
     set next {}
     foreach net $front {
@@ -102,94 +101,6 @@ foreach macro $macros {
     incr index
 }
 close $taps
-
-# in shift mode every register takes core_clk, and the SPI and bus trees hang
-# on the core clock tree ahead of their muxes, so their registers are clocked
-# well before the core's; delay cells on each mux's test input bring them to
-# the core registers' mean arrival, which port registers are held to
-proc clock_tree_registers {net} {
-    set pins {}
-    set front [list $net]
-    while {[llength $front] > 0} {
-        set next {}
-        foreach net $front {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match sg13g2_buf_* $master]} {
-                    set output [[$inst findITerm X] getNet]
-                    if {$output ne "NULL"} {
-                        lappend next $output
-                    }
-                } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match sg13g2_*lgcp* $master]} {
-                    lappend pins [get_pins [$inst getName]/CLK]
-                }
-            }
-        }
-        set front $next
-    }
-    return $pins
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-set core_registers [clock_tree_registers [lindex $front_nets 0]]
-set core_mean [mean_arrival $core_registers]
-set report [open $report_dir/test_clock_delay.tsv w]
-puts $report "mux	core_mean_ns	shift_mean_before_ns	delay_cells	shift_mean_after_ns"
-foreach mux $test_clock_muxes {
-    set inst [$block findInst $mux]
-    set registers [clock_tree_registers [[$inst findITerm X] getNet]]
-    set tree [expr {[mean_arrival $registers] - [get_property [get_pins $mux/X] arrival_max_rise]}]
-    set through [expr {[get_property [get_pins $mux/X] arrival_max_rise] - [get_property [get_pins $mux/A0] arrival_max_rise]}]
-    set shift_mean [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $through + $tree}]
-    set before $shift_mean
-    lassign [$inst getLocation] x y
-    regsub -all {[^A-Za-z0-9]+} $mux _ base
-    set cells 0
-    set step 1
-    while {$core_mean - $shift_mean > $test_clock_tolerance} {
-        if {$cells + $step > $test_clock_cells_max} {
-            error "$mux: shift-mode arrival [format %.3f $shift_mean] ns against [format %.3f $core_mean] after $cells delay cells"
-        }
-        for {set added 0} {$added < $step} {incr added} {
-            set pin [$inst findITerm A1]
-            set source [$pin getNet]
-            set cell [odb::dbInst_create $block [$db findMaster $test_clock_delay_cell] test_clock_${base}_$cells]
-            $cell setLocation $x $y
-            $cell setPlacementStatus PLACED
-            set net [odb::dbNet_create $block test_clock_${base}_${cells}_out]
-            $net setSigType CLOCK
-            $pin disconnect
-            [$cell findITerm A] connect $source
-            [$cell findITerm X] connect $net
-            $pin connect $net
-            incr cells
-        }
-        estimate_parasitics -placement
-        set last $shift_mean
-        set shift_mean [expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $through + $tree}]
-        # the first cell shows what each one adds
-        set step [expr {max(1, int(($core_mean - $shift_mean) / max(0.05, ($shift_mean - $last) / $step)))}]
-    }
-    puts $report [format "%s\t%.3f\t%.3f\t%d\t%.3f" $mux $core_mean $before $cells $shift_mean]
-}
-close $report
-puts [exec cat $report_dir/test_clock_delay.tsv]
-
-# dont_touch cells are skipped by global_connect, so the supplies come first
-global_connect
-set_dont_touch [get_cells -quiet test_clock_*]
-
 detailed_placement
 
 # port budgets count from the propagated clocks once the tree exists

@@ -2,14 +2,6 @@ source flow/common.tcl
 load_stage_corners $build_dir/5_8_spares.odb
 set_propagated_clock [all_clocks]
 
-# the clock trunks' non-default rule stopped antenna repair's maze router
-# (GRT-0183, heap underflow on core_clk_in_regs), so they take the default rule
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-    }
-}
-
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -103,10 +103,6 @@ set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 1.0
 set macro_tap_delay 0.15
-set test_clock_muxes {u_core.u_spi_clk_mux.u_cell u_core.u_bus_clk_mux.u_cell}
-set test_clock_delay_cell sg13g2_dlygate4sd3_1
-set test_clock_tolerance 0.15
-set test_clock_cells_max 12
 set hold_margin 0.1
 set shift_sdc constraints/shift.sdc
 set shift_hold_margin 0.2
