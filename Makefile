@@ -18,7 +18,7 @@ STAGE := flow/stage.sh
 COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan scan pdn global_place resize scan_stitch detail_place place picture \
-	cts shift_hold line_hold spares global_route decap detail_route route final gds layout_picture signoff own-checks \
+	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco final gds layout_picture signoff own-checks \
 	flow-checks check-floorplan check-floorplan-bad ci-flow clean-flow
 
 # synthesis
@@ -99,9 +99,23 @@ detail_route: decap
 
 route: detail_route
 
+# the last timing misses are mended on the routed design with extracted
+# parasitics: shift-mode hold first, then functional setup and hold
+eco_shift: detail_route
+	@$(STAGE) eco_shift "flow/extract.tcl flow/eco.tcl $(COMMON) constraints/shift.sdc $(BUILD_DIR)/6_3_detail_route.odb" \
+		bash -c "EXTRACT_INPUT=$(BUILD_DIR)/6_3_detail_route.odb EXTRACT_SPEF=$(BUILD_DIR)/6_3_detail_route.spef \
+		$(OPENROAD) flow/extract.tcl && ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/6_3_detail_route.odb \
+		ECO_SPEF=$(BUILD_DIR)/6_3_detail_route.spef ECO_OUTPUT=$(BUILD_DIR)/6_4_eco_shift.odb $(OPENROAD) flow/eco.tcl"
+
+eco: eco_shift
+	@$(STAGE) eco "flow/extract.tcl flow/eco.tcl $(COMMON) $(BUILD_DIR)/6_4_eco_shift.odb" \
+		bash -c "EXTRACT_INPUT=$(BUILD_DIR)/6_4_eco_shift.odb EXTRACT_SPEF=$(BUILD_DIR)/6_4_eco_shift.spef \
+		$(OPENROAD) flow/extract.tcl && ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/6_4_eco_shift.odb \
+		ECO_SPEF=$(BUILD_DIR)/6_4_eco_shift.spef ECO_OUTPUT=$(BUILD_DIR)/6_5_eco.odb $(OPENROAD) flow/eco.tcl"
+
 # filler, netlists, parasitics and the stream
-final: detail_route
-	@$(STAGE) final "flow/final.tcl $(COMMON) $(BUILD_DIR)/6_3_detail_route.odb" \
+final: eco
+	@$(STAGE) final "flow/final.tcl $(COMMON) $(BUILD_DIR)/6_5_eco.odb" \
 		$(OPENROAD) flow/final.tcl
 
 gds: final

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $build_dir/6_3_detail_route.odb
+load_stage $build_dir/6_5_eco.odb
 set_propagated_clock [all_clocks]
 
 # plain filler after routing, since decap cells beside wires can break M1.b
