@@ -61,3 +61,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density)
      - 370,314
+   * - Third full sign-off (third_signoff)
+     - 308fb48, RTL of d3aaa4f
+     - GDS, sign-off complete
+     - -0.024 (signoff, extracted)
+     - -0.024
+     - -0.065 (shift, fast)
+     - 0
+     - 0 (kit DRC with density)
+     - 347,909
