@@ -46,7 +46,8 @@
       "+test=bist",
       "+test=soft_reset",
       "+test=chip_reset",
-      "+test=moved_fp"
+      "+test=moved_fp",
+      "+test=reset_fp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -540,13 +540,15 @@ release returns ``0x5643``.
 Frame alignment
 ~~~~~~~~~~~~~~~
 
-After ``rst_n`` rises, the core side leaves reset on the second rising
-``core_clk`` edge and ends the datapath reset on the third. The bus side leaves
-the datapath reset on the second rising ``sys_clk`` edge after that, and
-samples ``sys_fp`` from the next rising edge on: a pulse that is high only on
-earlier ``sys_clk`` edges is ignored, and the datapath aligns to the next one.
-The same holds after a soft reset, counted from the ``core_clk`` edge on which
-``DATAPATH_RESET`` falls.
+The ingress FIFO reads as full until its read side has left reset, and a
+``sys_fp`` that meets a full FIFO is ignored. After ``rst_n`` rises, the bus
+side's datapath leaves reset on the second rising ``sys_clk`` edge after the
+third rising ``core_clk`` edge, and the read side starts on the sixth
+``core_clk`` edge. A two-stage synchronizer, which leaves reset with the bus
+side, carries the start to the bus side. At the specified clock frequencies
+this makes the fourth rising ``sys_clk`` edge after the third ``core_clk``
+edge the first on which a pulse is taken. A pulse that is high only on earlier
+edges is ignored, and the datapath aligns to the next one.
 
 After any reset, the datapath drops system bytes until ``sys_fp`` is seen.
 ``sys_fp`` is then expected every 9,720 cycles. A missing pulse is bridged by

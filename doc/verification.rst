@@ -60,6 +60,14 @@ release, and prints ``FIGURE fp_latency_cycles``.
        carries correct bytes or zeros, never a misplaced ``line_fp``, and
        correct frames again from the next pulse, with ``REALIGNS`` stepping by
        one each time.
+   * - ``test=reset_fp``
+     - Four ``rst_n`` pulses with a single frame pulse after each, at two
+       release phases: a pulse on the third ``sys_clk`` edge after the third
+       ``core_clk`` edge must be ignored (line bus zero, ``LINE_ALIGNED`` low,
+       alignment to the next pulse), and one on the fourth must give a line
+       frame exactly 1,096 cycles later. The first two wordings of this rule
+       in the interface specification were wrong by one edge each, and this
+       run showed it.
 
 The runs pass from random flip-flop and SRAM contents as well as from zeros,
 which sign-off also repeats on the netlists. The bench pulses ``spi_csn``
@@ -70,4 +78,5 @@ is low from time zero while ``spi_csn`` is high.
 Cases that the bench does not cover: ``spi_miso`` after a release with
 ``spi_csn`` low, changes to words 252 to 255, the K4 strings of the
 multiframe before a low-order swap beyond position 10, a commit refused for
-the copy, and a bank read refused for the clear.
+the copy, a bank read refused for the clear, and the first frame pulse after
+a soft reset or at clock offsets other than nominal.

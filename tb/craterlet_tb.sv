@@ -333,6 +333,8 @@ module craterlet_tb;
     int     displace_next = 0;
     int     displace_left = 0;
     longint displaced_cycle = 0;
+    bit     pulses_held = 0;
+    longint placed_pulse = 0;
     longint history_start [HISTORY];
     int     history_frame [HISTORY];
     bit     history_pulse [HISTORY];
@@ -367,7 +369,10 @@ module craterlet_tb;
             #(INPUT_DELAY);
             sys_fp = 1'b0;
             gen_position++;
-            if (displace_left > 0) begin
+            if (placed_pulse > 0 && bus_cycle + 1 == placed_pulse) begin
+                placed_pulse = 0;
+                start_system_frame(bus_cycle + 1, 1'b1);
+            end else if (displace_left > 0) begin
                 displace_left--;
                 if (displace_left == 0) begin
                     displaced_cycle = bus_cycle + 1;
@@ -384,7 +389,7 @@ module craterlet_tb;
                     displace_next = 0;
                     start_system_frame(bus_cycle + 1, 1'b0);
                 end else begin
-                    start_system_frame(bus_cycle + 1, 1'b1);
+                    start_system_frame(bus_cycle + 1, !pulses_held);
                 end
             end
             sys_a_data = system_byte(gen_frame, gen_position, 0);
@@ -1586,6 +1591,204 @@ module craterlet_tb;
         wait_line_frames(1);
     endtask
 
+    // distance to the nearest sys_clk edge, or to the nearest rising one
+    function automatic realtime sys_edge_distance(input realtime when, input bit rising_only);
+        realtime grid;
+        realtime offset;
+        grid = rising_only ? 2.0 * SYS_HALF : SYS_HALF;
+        offset = when + SYS_HALF;
+        offset = offset - grid * $floor(offset / grid);
+        return offset < grid - offset ? offset : grid - offset;
+    endfunction
+
+    // smallest gap between a release of rst_n, the core_clk edges around it, the next six
+    // rising core_clk edges (C1 to C6) and the sys_clk edges. C1 to C5 are kept clear of rising
+    // sys_clk edges only, because at these periods the six edges span 5.4 ns of the 6.43 ns
+    // half period and can't all miss the falling edges by 1 ns
+    function automatic realtime reset_clearance(input realtime release_time, input realtime previous_edge,
+                                                input realtime core_edge [6]);
+        realtime gap;
+        realtime apart;
+        gap = sys_edge_distance(release_time, 0);
+        foreach (core_edge[k]) begin
+            apart = sys_edge_distance(core_edge[k], k < 5);
+            if (apart < gap) gap = apart;
+        end
+        for (int half = 0; half <= 2; half++) begin
+            apart = previous_edge + half * (core_edge[0] - previous_edge) / 2.0 - release_time;
+            if (apart < 0) apart = -apart;
+            if (apart < gap) gap = apart;
+        end
+        return gap;
+    endfunction
+
+    // rising sys_clk edges after C3 (B1 to B4), and the one that C6 follows
+    function automatic longint edge_after_third(input realtime core_edge [6], input int count);
+        return cycle_at(core_edge[2]) + count;
+    endfunction
+
+    function automatic int sixth_after(input realtime core_edge [6]);
+        return int'(cycle_at(core_edge[5]) - cycle_at(core_edge[2]));
+    endfunction
+
+    // chip reset with a sys_fp pulse on B3, or on B4 when taken is set. C6 comes before B2
+    // when early is set and between B2 and B3 otherwise. sampled holds sys_fp on B2, B3 and B4
+    task automatic reset_with_pulse(input bit early, input bit taken, output longint pulse,
+                                    output logic [2:0] sampled);
+        realtime period;
+        realtime previous_edge;
+        realtime release_time;
+        realtime best;
+        realtime planned [6];
+        realtime core_edge [6];
+        longint  first_edge;
+        int      wanted;
+        int      tries;
+        string   phase;
+        release_time = 0;
+        wanted = early ? 1 : 2;
+        phase = early ? "before B2" : "between B2 and B3";
+        pulses_held = 1;
+        disturb_begin();
+        rst_n = 1'b0;
+        quiet_from = cycle_at($realtime) + 4;
+        quiet_until = 0;
+        #200.0;
+
+        // end any line frame here, because with the unused map its zeros never
+        // mismatch and the frame would otherwise run on through the reset
+        if (in_frame) begin
+            in_frame = 0;
+            frame_cut = 1;
+            cut_frames++;
+        end
+
+        // release phase
+        @(posedge core_clk);
+        previous_edge = $realtime;
+        @(posedge core_clk);
+        period = $realtime - previous_edge;
+        best = 0;
+        tries = 0;
+        while (best < 1.0 && tries < 4000) begin
+            @(posedge core_clk);
+            previous_edge = $realtime;
+            tries++;
+            foreach (planned[k]) planned[k] = previous_edge + (k + 1) * period;
+            if (sixth_after(planned) != wanted) continue;
+            for (int step = 1; step < 100; step++) begin
+                realtime candidate;
+                realtime gap;
+                candidate = previous_edge + period * step / 100.0;
+                gap = reset_clearance(candidate, previous_edge, planned);
+                if (gap > best) begin
+                    best = gap;
+                    release_time = candidate;
+                end
+            end
+        end
+        if (best < 1.0) fail($sformatf("bench: no release of rst_n found with edges 1 ns apart (best %0.3f ns)", best));
+
+        wait_until(release_time);
+        rst_n = 1'b1;
+        chip_reset_state();
+        quiet_until = cycle_at(release_time);
+        spi_free_at = release_time + 5.0;
+        first_edge = edge_after_third(planned, 1);
+        pulse = edge_after_third(planned, taken ? 4 : 3);
+        placed_pulse = pulse;
+        if (taken) disturb_end(pulse);
+
+        fork
+            foreach (core_edge[k]) begin
+                @(posedge core_clk);
+                core_edge[k] = $realtime;
+            end
+            begin
+                do @(posedge sys_clk); while (bus_cycle < first_edge + 1);
+                sampled[2] = sys_fp;
+                @(posedge sys_clk);
+                sampled[1] = sys_fp;
+                @(posedge sys_clk);
+                sampled[0] = sys_fp;
+            end
+        join
+
+        // the edges as they came
+        if (reset_clearance(release_time, previous_edge, core_edge) < 1.0)
+            fail($sformatf("bench: rst_n at %0.3f ns, C1 at %0.3f ns and C6 at %0.3f ns lie %0.3f ns from another edge",
+                           release_time, core_edge[0], core_edge[5],
+                           reset_clearance(release_time, previous_edge, core_edge)));
+        if (edge_after_third(core_edge, 1) != first_edge || sixth_after(core_edge) != wanted)
+            fail($sformatf("bench: B1 at cycle %0d and C6 after B%0d, planned cycle %0d and C6 %s",
+                           edge_after_third(core_edge, 1), sixth_after(core_edge), first_edge, phase));
+        note($sformatf("rst_n released at %0.3f ns, C3 at %0.3f ns, C6 at %0.3f ns, %0.3f ns clear; B1 is cycle %0d, C6 comes %s, sys_fp on B%0d (cycle %0d)",
+                       release_time, core_edge[2], core_edge[5],
+                       reset_clearance(release_time, previous_edge, core_edge), first_edge, phase,
+                       pulse - first_edge + 1, pulse));
+    endtask
+
+    task automatic ignored_fp(input bit early);
+        longint pulse;
+        logic [2:0] sampled;
+        bit fp_seen;
+        bit data_seen;
+        reset_with_pulse(early, 0, pulse, sampled);
+        if (sampled !== 3'b010)
+            fail($sformatf("bench: sys_fp sampled %03b on B2, B3 and B4, expected 010", sampled));
+        fp_seen = 0;
+        data_seen = 0;
+        while (bus_cycle < pulse + LATENCY + 512) begin
+            @(line_cb);
+            if (line_cb.line_fp !== 1'b0 && !fp_seen) begin
+                fp_seen = 1;
+                fail($sformatf("line_fp at cycle %0d, %0d cycles after a sys_fp sampled only on B3",
+                               bus_cycle, bus_cycle - pulse));
+            end
+            if ((line_cb.line_a_data !== 8'h00 || line_cb.line_b_data !== 8'h00) && !data_seen) begin
+                data_seen = 1;
+                fail($sformatf("line bus 0x%02h 0x%02h at cycle %0d after an ignored sys_fp", line_cb.line_a_data,
+                               line_cb.line_b_data, bus_cycle));
+            end
+        end
+        reg_check(STATUS, LINE_ALIGNED, 16'h0000, "not aligned after an ignored sys_fp");
+        reg_check(MF_COUNT, 16'hFFFF, 16'h0000, "count after an ignored sys_fp");
+
+        // the datapath aligns to the next pulse
+        pulse = bus_cycle + 2;
+        placed_pulse = pulse;
+        disturb_end(pulse);
+        wait_until(edge_time(pulse + LATENCY) + 1.0);
+        if (!in_frame || frame_start != pulse + LATENCY)
+            fail($sformatf("no line frame %0d cycles after the sys_fp that follows an ignored one", LATENCY));
+    endtask
+
+    task automatic accepted_fp(input bit early);
+        longint pulse;
+        logic [2:0] sampled;
+        bit started;
+        reset_with_pulse(early, 1, pulse, sampled);
+        pulses_held = 0;
+        if (sampled !== 3'b001)
+            fail($sformatf("bench: sys_fp sampled %03b on B2, B3 and B4, expected 001", sampled));
+        wait_until(edge_time(pulse + LATENCY) + 1.0);
+        started = in_frame && frame_start == pulse + LATENCY;
+        if (!started)
+            fail($sformatf("no line frame %0d cycles after the sys_fp sampled on B4", LATENCY));
+        if (started) wait_safe();
+        reg_check(MF_COUNT, 16'hFFFF, 16'h0001, "count of the first line frame after rst_n");
+        reg_check(STATUS, LINE_ALIGNED | DATAPATH_RESET, LINE_ALIGNED, "aligned in the first line frame after rst_n");
+        if (started) wait_recovered("sys_fp on B4");
+    endtask
+
+    task automatic run_reset_fp();
+        power_up();
+        ignored_fp(1);
+        ignored_fp(0);
+        accepted_fp(1);
+        accepted_fp(0);
+    endtask
+
     // watchdog
     realtime watchdog = 14.0e6;
 
@@ -1617,6 +1820,7 @@ module craterlet_tb;
             "soft_reset": run_soft_reset();
             "chip_reset": run_chip_reset();
             "moved_fp": run_moved_fp();
+            "reset_fp": run_reset_fp();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         final_checks();
