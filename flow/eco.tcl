@@ -22,8 +22,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # the flow extracts nominal RC, and sign-off times the slow corner with 12%
-# more capacitance and the fast one with 12% less
-set eco_setup_margin 0.1
+# more capacitance and the fast one with 12% less; on run 13 the flow read the
+# worst setup path at +0.348 ns where sign-off read -0.024, and the worst shift
+# hold at -0.115 where sign-off read -0.065
+set eco_setup_margin 0.45
 set eco_hold_margin 0.1
 set eco_decap_room 2.0
 report_group_slack $report_dir/eco_${mode}_before_slow.tsv slow
