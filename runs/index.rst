@@ -70,3 +70,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density)
      - 347,909
+   * - Fourth full sign-off, ECO on the routed design (fourth_signoff)
+     - c8a6ffb, RTL of d3aaa4f
+     - GDS, sign-off complete
+     - +0.187 (signoff, extracted)
+     - 0
+     - +0.123
+     - 0
+     - 0 (kit DRC with density); 1 antenna net
+     - 348,294

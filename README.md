@@ -16,31 +16,50 @@ The specification is in `doc/specification.rst`, the ports and registers in
 ## Targets and results
 
 Figures name the run that made them: `runs/` has a record of each, with the
-commit it was made at. The design is **not signed off**. The first full
-`make signoff` run reached a routed, filled GDS, and its sign-off had reported
-only part of its checks when this landed (runs/first_signoff.rst).
+commit it was made at, and `runs/signoff.csv` holds the figures that the
+sign-off command compares later runs against. The design is **not signed
+off**. The latest sign-off run is the fourth (runs/fourth_signoff.rst): the
+flow of c8a6ffb, with ECO stages on the routed design, and the RTL of d3aaa4f,
+which is frozen. It ended in SIGNOFF FAIL on one antenna net. The RTL freeze
+and the fixed die, core and keep-out outline are declared in the
+specification (Floorplan, RTL freeze).
 
 | Target (requirements) | Required | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets | bench `test=workload`, `signoff --only bench`, c5256bc (runs/verification.rst) | met |
-| Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in all nine runs, spread 0 | same | met |
-| Core clock at placement, slow corner | WNS no worse than -0.38 ns | +0.124 ns, TNS 0 | `make place`, 91edc6e (runs/placement.rst) | met |
-| Setup and hold in every mode, slow and fast, extracted | no negative slack | setup -0.064 ns (2 endpoints, func and bist, slow), hold -0.045 ns (2 endpoints, shift, fast) | first sign-off, 6c9f3f4 (runs/first_signoff.rst) | open |
-| Clock slew, capacitance | kit and sign-off limits | 2 clock pins at 156 ps (150 allowed), 2 nets at 339 and 327 fF (300 allowed) | same | open |
-| LVS of the GDS | clean | 23 of 23 items pass | same | met on that run |
-| Static IR drop per rail | 1.6% at the peak workload's power | 0.52% on VDD, 0.55% on VSS | same | met on that run |
-| Routing check | no signal above Metal5 | 48 port nets reach TopMetal2 at their bond pads | same | open (signoff/pending) |
-| Gate-level simulation | every run, random and all-ones starts | 16 of 18; `test=requests` read BIST fail flags before any test, fixed in the RTL since, not rerun | same | open |
-| DRC of the GDS with seal ring and fill | clean | not reported when this landed | same | open |
-| Antenna | clean | `check_antennas` 0 violations | same | met on that run |
+| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets | fourth sign-off, bench, c8a6ffb | met |
+| Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | same | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.187 ns (func and bist, slow) | same | met |
+| Hold, every mode and corner, extracted | no negative slack | +0.123 ns | same | met |
+| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 78.9 ps; bus_clk 0.328 ns of 0.5, core_clk in shift 0.723 ns of 1.2; no capacitance or fanout miss | same | met |
+| LVS of the GDS | clean | 23 of 23 items | same | met |
+| DRC of the GDS with seal ring and density fill | clean | 0 violations, density included | same | met |
+| Antenna | clean | 1 net at a ratio of 249.94 against 200, left by the shift-mode ECO | same | open (signoff/pending) |
+| Static IR drop per rail | 1.6% at the peak workload's power | 0.52% on VDD, 0.65% on VSS at 56.7 mW | same | met |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
+| Gate-level simulation | every run, random and all-ones starts | 20 of 20 | same | met |
 | Starting utilization | 52%, lower only where the pads need more edge | 44.96% of the core less the keep-out, die pad-limited | `make place`, 91edc6e | met (pad-limited) |
-| Cells | about 31,000 (estimate), at most 62,000 | 10,635 synthesized at `FIFO_DEPTH` 32 | trial synthesis (runs/trial_synthesis.rst) | within the ceiling |
-| Spare cells | 2% of instances, every cell within 150 um | 2.21%, farthest 134.0 um | first sign-off build, 6c9f3f4 | met on that build |
-| Decap | 70% of the empty row area | 78.0% | same | met on that build |
-| Scan chains | two, balanced within 5% | 1,257 and 1,258 | same | shift simulation on this netlist not yet run |
-| Statement and branch coverage | 90% | 96.5% of lines, 94.8% of branches | `signoff --only coverage`, 91edc6e (runs/verification.rst) | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 80% | `signoff --only mutants`, 10c22ee (runs/verification.rst) | open (signoff/pending) |
-| BIST on all six macros | pass | passes in the RTL bench (`test=bist`) and in the sign-off bench on the final netlist is not yet reported | | open on the final netlist |
+| Cells | about 31,000 (estimate), at most 62,000 | 10,233 logic cells, 19,149 placed | fourth sign-off | within the ceiling |
+| Spare cells | 2% of instances, every cell within 150 um | 2.01%, farthest 125.2 um | own checks on the fourth sign-off build | met |
+| Decap | 70% of the empty row area | 77.9% | same | met |
+| Scan chains | two, balanced within 5% | 1,257 and 1,258, shift simulation through both with no wrong bit | same | met |
+| Statement and branch coverage | 90% | 96.5% of lines, 95.4% of branches | fourth sign-off | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 80% | same | open (signoff/pending) |
+
+## Checks outside the sign-off command
+
+The sign-off routing check counts every chip port as a net above Metal5,
+because the port pin lies on its bond pad, which the kit draws in TopMetal2.
+Until the command can tell a bond pad from a route, that item stays open in
+signoff/pending with a `tool:` reason, and the project's own check stands in
+for it: `scripts/check_targets.py` (items "signal wires" and "port pins", run
+by `make own-checks`) fails on any signal wire above Metal5 and on any port pin
+above Metal5 that is not on its own bond pad. Two broken databases show it
+failing (`make own-checks-bad`).
+
+The project's own checks also cover what the command does not measure: a scan
+shift simulation through both chains on the final netlist, a four-state
+simulation in which no control output is unknown after reset, and the spare,
+decap, keep-out and pad-side targets.
 
 ## Tools
 
@@ -56,8 +75,9 @@ flow reads at run time.
 | --- | --- |
 | `make test` | The landing test that `.ci/run` calls: the model's self-test, the bench and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan with pad ring, scan replacement, power grid, placement |
-| `make gds` | Scan stitching, clock trees, spare cells, routing, decap and fill, final netlist and GDS with seal ring and density fill |
-| `make signoff` | Every stage from the sources, then `signoff run signoff/craterlet.toml` and the project's own checks |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out and pad-side targets |
+| `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill |
+| `make signoff` | Every stage from the sources, then `signoff run signoff/craterlet.toml --record` and the project's own checks |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets |
+| `make own-checks-bad` | Each own check run on a broken input, which it must fail |
 
 Build results go to `build/`, which is never committed.
