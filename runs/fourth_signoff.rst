@@ -23,7 +23,8 @@ stopped with DRT-1231 (a pin without an access point). The setup margin was
 first 0.1 ns, at which the functional stage found nothing to repair, because
 the flow's extraction read the worst path at +0.348 ns where sign-off had read
 -0.024. The shift-mode stage was not run again after that margin change, since
-that mode does not read it.
+that mode does not read it: its stamp was written by hand for the new inputs,
+so a clean build repeats the stage.
 
 The verdict was SIGNOFF FAIL on one antenna net: 26 checks passed, antenna
 failed, and mutants and routing stayed open on their pending rows.
