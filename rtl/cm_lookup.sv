@@ -43,7 +43,7 @@ module cm_lookup (
 );
 
     // the egress fifo is written this many edges after a column is issued
-    localparam int EGRESS_STAGE = 10;
+    localparam int EGRESS_STAGE = 11;
 
     // line column walker, with column c = 4k + a and k = 3kq + kr. In the
     // TU-12 columns (kq >= 6) g, m and tu12 count the TUG-2, the TU-12 and

@@ -47,14 +47,52 @@ module tsi_lane (
     logic [1:0]  write_hit;
     logic [1:0]  read_hit;
     logic [47:0] dout [2];
+    logic        arrival_valid;
+    logic        arrival_frame_start;
+    logic        arrival_row_start;
+    logic [7:0]  arrival_byte;
+    logic        arrival_column_valid;
+    logic [17:0] arrival_mapping;
+    logic [6:0]  arrival_kq;
+    logic [1:0]  arrival_kr;
+    logic [1:0]  arrival_tu12;
+    logic        arrival_row0;
+    logic        arrival_row5;
+    logic        arrival_buffer;
+
+    // arrival stage at the east end of the lane's channel. The fifo byte and
+    // the lookup word come from beside the connection memory and go round the
+    // macro column, so both take one register here, with their column flags.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_valid <= 1'b0;
+            arrival_column_valid <= 1'b0;
+        end else begin
+            arrival_valid <= in_valid;
+            arrival_column_valid <= column_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        arrival_frame_start <= in_frame_start;
+        arrival_row_start <= in_row_start;
+        arrival_byte <= in_byte;
+        arrival_mapping <= mapping;
+        arrival_kq <= column_kq;
+        arrival_kr <= column_kr;
+        arrival_tu12 <= column_tu12;
+        arrival_row0 <= column_row0;
+        arrival_row5 <= column_row5;
+        arrival_buffer <= column_buffer;
+    end
 
     tsi_write u_write (
         .clk            (clk),
         .rst_n          (rst_n),
-        .in_valid       (in_valid),
-        .in_frame_start (in_frame_start),
-        .in_row_start   (in_row_start),
-        .in_byte        (in_byte),
+        .in_valid       (arrival_valid),
+        .in_frame_start (arrival_frame_start),
+        .in_row_start   (arrival_row_start),
+        .in_byte        (arrival_byte),
         .ram_write      (write_request),
         .ram_buffer     (write_buffer),
         .ram_address    (write_address),
@@ -69,14 +107,14 @@ module tsi_lane (
     tsi_read u_read (
         .clk             (clk),
         .rst_n           (rst_n),
-        .column_valid    (column_valid),
-        .mapping         (mapping),
-        .column_kq       (column_kq),
-        .column_kr       (column_kr),
-        .column_tu12     (column_tu12),
-        .column_row0     (column_row0),
-        .column_row5     (column_row5),
-        .column_buffer   (column_buffer),
+        .column_valid    (arrival_column_valid),
+        .mapping         (arrival_mapping),
+        .column_kq       (arrival_kq),
+        .column_kr       (arrival_kr),
+        .column_tu12     (arrival_tu12),
+        .column_row0     (arrival_row0),
+        .column_row5     (arrival_row5),
+        .column_buffer   (arrival_buffer),
         .insert_h4       (insert_h4),
         .insert_k4       (insert_k4),
         .sequence_number (sequence_number),

@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# twice the planned 31,000 cells, as a ceiling
-cells = 62000
+# twice the planned size, which trial synthesis corrected from 31,000 to
+# about 10,300 cells at the largest accepted FIFO depth
+cells = 20600
 
 [limits]
 # 2% of the supply at 1.25 times the peak workload's power
@@ -126,3 +127,9 @@ min = 1080
 figure = "fp_latency_spread_cycles"
 value = "bench_max_fp_latency_cycles - bench_min_fp_latency_cycles"
 max = 0
+
+# outline at RTL freeze: the pad ring sets the die, 16 sites of 80 um a side
+# and 320 um of corner, pad and seal ring at each end
+[[goal]]
+figure = "die_area_um2"
+max = 3686400
