@@ -1,8 +1,9 @@
 Craterlet-VCAT design review
 ============================
 
-The plan was reviewed twice before RTL, each time from the requirements and
-the plan alone, by working concrete cases through it. Each finding below is
+The plan was reviewed twice before RTL, and its floorplan once more when trial
+synthesis made the die pad-limited, each time from the requirements and the
+plan alone, by working concrete cases through it. Each finding below is
 kept with its failing case, its severity, the fix taken into the
 specification, and the testbench run or flow run that covers it. Runs are
 named by their testbench arguments.
@@ -160,3 +161,82 @@ Second review
      - The port is armed only after ``spi_csn`` has been seen high following
        the reset.
      - ``test=chip_reset``
+
+Third review: floorplan for the pad-limited die
+-----------------------------------------------
+
+Trial synthesis gave far fewer cells than the first estimate, so the floorplan
+was revised to fit the pad ring and reviewed again on its budgets. DR-17 did
+not come from the review. It is listed here because its fix changes how the
+grid is fed. Of the runs that cover these findings, only the bench has been run
+on the changed RTL (all ten runs pass with the frame pulse latency at 1,096
+cycles). The gate-level, mutant and sign-off runs on the changed RTL and the
+new floorplan are still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - Two macros side by side need 1,193 um before any channel, more than
+       the 1,189.44 um of core width that the pad ring leaves, so rows of
+       macro pairs set a die wider than the 1,920 um pad ring and a
+       utilization well below 52%.
+     - serious
+     - One column of three facing pairs against the west core edge, no macro
+       rotated, die 1,920 by 1,920 um.
+     - Sign-off goal ``die_area_um2`` at most 3,686,400, and the project's
+       utilization check after global placement
+   * - DR-13
+     - In the column no signal layer crosses a macro vertically, so the
+       lookup word and the ingress FIFO byte reach lanes A and B only around
+       the column's east end, 680 to 1,000 um from a bank output register or
+       the FIFO read mux to lane A's address pins or lane B's far data-in pin.
+       The earlier floorplan had 300 to 500 um there, and its FIFO-to-lane-B
+       path only +0.187 ns of setup slack.
+     - serious
+     - One arrival register in each lane at the east end of its channel for
+       the FIFO byte and the lookup word with their flags, and the egress
+       write one core edge later (RTL change 860be0a).
+     - Placed and signed-off setup at the slow corner in ``func`` and
+       ``bist`` on those paths. Bench, gate-level and mutant runs on the
+       changed RTL
+   * - DR-14
+     - The two easternmost south sites are 15 and 16, and site 16
+       (x = 1,520 to 1,600 um) reaches only 34.72 um into the keep-out's span
+       (x = 1,254.72 to 1,554.72 um), so the monitor's pads would not lie
+       beside it.
+     - minor
+     - The monitor takes south sites 14 and 15, which lie wholly beside the
+       keep-out, and site 16 takes the static ``test_mode`` pin.
+     - The project's pad-side and monitor-site check on the final database
+       (item ``monitor sites`` of ``scripts/check_targets.py``)
+   * - DR-15
+     - With 125 um channels the column stack is 1,187.68 um, 0.76 um taller
+       than the 1,186.92 um core.
+     - minor
+     - The floorplan script derives the channels from the row grid (123.14
+       um), with every macro on a row.
+     - The floorplan check in CI (macros legal and inside the core, channel
+       heights in the ``macro pair`` items)
+   * - DR-16
+     - Input registers placed in channel M would leave ``sys_a_data[7:2]``
+       about 1,000 um unregistered from the north pads.
+     - minor
+     - The system-bus input registers stay at the pads, and only the ingress
+       FIFO's write side sits in channel M.
+     - Input-port setup and hold at slow and fast in the sign-off run
+   * - DR-17
+     - The ring generator's pad connection joins the core ring to the pad
+       ring's TopMetal1 rails only on the west and east sides, so the grid is
+       fed from two sides and the north and south supply pads feed it only
+       through the pad ring.
+     - minor
+     - A link from each ``VDD`` and ``VSS`` pad to the ring on its own side.
+     - The sign-off static-drop check, with one source at each supply pad's
+       link

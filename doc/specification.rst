@@ -90,6 +90,12 @@ Units and data path
      - core
      - March sequencer and one collar per macro
 
+Each lane takes the ingress FIFO byte with its flags, and its half of the
+lookup word with the column's flags, through one arrival register at the east
+end of its channel before they reach ``tsi_write`` and ``tsi_read``. The
+egress FIFO is therefore written 11 core edges after ``cm_lookup`` issues a
+column.
+
 Each lane ping-pongs two row buffers: row ``r`` is written into buffer
 ``r mod 2`` while row ``r - 1`` is read from the other. The read side may not
 read a payload column of a row until the write side has completed that row.
@@ -286,64 +292,129 @@ its tables' range instead, and the outputs are timed at 8 pF.
 Floorplan
 ---------
 
-The core is a rectangle. The six macros (596.48 by 118.78 um each, pins on one
-long edge, Metal1 to Metal4 blocked) lie in three rows of two with a channel of
-at least 60 um between the two of a row for vertical routing and the clock
-trunk.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Macros
-     - Orientation
-     - Pins face
-   * - North, 50 um below the core edge
-     - Lane A row buffers (``u_tsi_a``)
-     - R0
-     - South, channel A
-   * - Middle
-     - ``u_cm_bank0``, ``u_cm_bank1``
-     - MX
-     - North, channel A
-   * - South, above the keep-out
-     - Lane B row buffers (``u_tsi_b``)
-     - MX
-     - North, channel B
-
-Channel A holds lane A's write and read sides and the connection memory
-readout. Channel B holds lane B and receives the connection memory word through
-the middle gap. Data enters from the west pads and leaves through the east
-pads. The band below the south row holds the SPI port, BIST sequencer, commit
-controller, multiframe count, clock muxes and reset synchronizers, beside the
-south pads.
+The die is set by the pad ring. Each side has 16 abutting pad sites of 80 um,
+and each end of a side is taken by a corner 320 um deep, which is the 180 um
+pad cell, the 70 um bond pad and the 70 um seal-ring offset. The die is
+therefore 2 x 320 + 16 x 80 = 1,920 um a side (3,686,400 um2). The core keeps
+a 45 um gap to the pad cells and is snapped inward to the site grid (0.48 um)
+and the row grid (3.78 um), which gives 1,189.44 by 1,186.92 um, or 314 rows.
 
 Utilization is the standard-cell area, with every flip-flop counted as its
 scan version, plus the macro area, over the core area less the keep-out,
 because the keep-out is the process monitor's area added to the digital core.
-The starting utilization is 52%, or lower only where the 64 pad sites need a
-larger die.
+The starting utilization is 52%, or lower only where the pad sites need a
+larger die. The floorplan script stops if the logic and macros at 52%, plus
+the keep-out, need more core than the pad ring leaves. The floorplan stage of
+the closure run gave these figures:
 
-The sizes follow from the pad ring and the macros. Each side has 16 pad
-sites of 80 um, and the ring is 320 um deep (a 180 um pad cell, a 70 um bond
-pad and a 70 um seal-ring offset), so the die is at least
-2 x 320 + 16 x 80 = 1,920 um a side. The core is as wide as two macros, the
-60 um channel between them and a 40 um margin on each side, 1,333.44 um. Its
-height is what the pad-limited die leaves after a 45 um gap to the pads,
-1,186.92 um on the row grid, so the die is 2,064 by 1,920 um. Trial synthesis
-gave far fewer cells than the estimate of 31,000, so the core at this size
-is below the 52% target (45% after global placement) and the die is
-pad-limited. A smaller core would not make the die smaller.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Standard cells, including tie cells
+     - 12,596
+   * - Flip-flops
+     - 2,587
+   * - Standard-cell area with scan flip-flops
+     - 252,142 um2
+   * - Macro area
+     - 425,099 um2
+   * - Core area needed at 52%, with the keep-out
+     - 1,392,387 um2
+   * - Core area
+     - 1,411,770 um2
+   * - Utilization of the core less the keep-out
+     - 51.24%
+   * - Utilization of the whole core
+     - 47.97%
+
+Trial synthesis gave far fewer cells than the first estimate, so the die is
+pad-limited and utilization comes out just under the 52% start.
+
+Macro column
+~~~~~~~~~~~~
+
+Two macros side by side need 2 x 596.48 = 1,193 um before any channel, which
+is more than the core width. The six macros (596.48 by 118.78 um, pins on one
+long edge, Metal1 to Metal4 blocked) therefore stand in one column against the
+west core edge, from x = 405.60 to 1,002.08 um. The column is 40 um from the
+core edge (40.32 um on the site grid), and the strip west of it carries
+vertical routing from the north-west pads.
+
+The macros form three facing pairs. In each pair the lower macro is MX with
+its pins north and the upper one is R0 with its pins south, so both face one
+shared channel. No macro is rotated, so the vertical Metal4 supply pins stay
+under the horizontal Metal5 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Macros
+     - Lower and upper macro, bottom edge y (um)
+     - Channel
+   * - North
+     - Lane A row buffers (``u_tsi_a``)
+     - 1,160.46 and 1,402.38
+     - A
+   * - Middle
+     - ``u_cm_bank0`` and ``u_cm_bank1``
+     - 778.68 and 1,020.60
+     - M
+   * - South
+     - Lane B row buffers (``u_tsi_b``)
+     - 396.90 and 638.82
+     - B
+
+Every macro sits on the row grid. The core height less 30 um margins at the
+north and south edges, two 20 um gaps between the backs of adjacent pairs and
+the six macros leaves 374.24 um. A third of this is added to the macro height
+and rounded down to whole rows, so the pair pitch is 64 rows (241.92 um) and
+each channel is 123.14 um high. The back-to-back pitch, the macro height plus
+20 um, is rounded up to 37 rows (139.86 um), which leaves a 21.08 um gap. The
+stack is 1,124.26 um high and is centred on whole rows, 30.24 um above the
+south core edge and 32.42 um below the north one. Channels of 125 um would make
+the stack 1,187.68 um, 0.76 um taller than the core, which is why the channel
+height is derived from the grid and not set.
+
+No signal layer crosses the column vertically, because the macros block Metal1
+to Metal4, Metal5 runs horizontally and TopMetal1 and TopMetal2 carry the
+grid. A net between two channels therefore leaves by the column's east end and
+runs along its east edge. Channels A and B hold their lane's write side, read
+side and registered macro outputs. Channel M holds the bank read registers,
+the lookup pipeline and the write side of the ingress FIFO. The fan-out
+register of the lookup word and the read side of the ingress FIFO sit at the
+column's east edge level with channel M, and each lane's arrival register sits
+at the east end of its channel. The channels open to the west strip on Metal1
+to Metal4, so system-bus bits from the west pads reach their channel without
+crossing a macro. The system-bus input registers stay at the pads.
+
+The logic region east of the column is 552.64 um wide above the keep-out and
+252.64 um wide beside it. Overhead insertion, the egress FIFOs and
+``line_out`` sit there beside the east and north-east pads. The part between
+the column and the keep-out, above the south pads, holds the SPI port, BIST
+sequencer, commit controller, multiframe count, clock muxes and reset
+synchronizers. The flow sets no placement regions, so these positions are left
+to global placement.
+
+Keep-out
+~~~~~~~~
 
 The keep-out is 300 by 300 um at the core's south-east corner. It has no rows,
 cells, signal wires or power straps, and receives the same fill as the rest of
-the die. Its two pad sites are the two easternmost of the south edge.
+the die. The south pad sites run from x = 320 to 1,600 um. The monitor takes
+south sites 14 and 15 (x = 1,360 to 1,520 um), which lie wholly beside the
+keep-out. Site 16 reaches only 34.72 um into the keep-out's span and takes the
+static ``test_mode`` pin.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen from the commit that shows the BIST fail flags only once a
-test is done (d3aaa4f). The outline is fixed with it:
+test is done (d3aaa4f). The outline of the pad-limited die replaced the first
+outline after the freeze (design review, DR-12), and the sign-off goal
+``die_area_um2`` holds the die to at most 3,686,400 um2.
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +425,67 @@ test is done (d3aaa4f). The outline is fixed with it:
      - Size (um)
    * - Die
      - 0, 0
-     - 2,064, 1,920
-     - 2,064 x 1,920
+     - 1,920, 1,920
+     - 1,920 x 1,920
    * - Core
      - 365.28, 366.66
-     - 1,698.72, 1,553.58
-     - 1,333.44 x 1,186.92
+     - 1,554.72, 1,553.58
+     - 1,189.44 x 1,186.92
    * - Keep-out
-     - 1,398.72, 366.66
-     - 1,698.72, 666.66
+     - 1,254.72, 366.66
+     - 1,554.72, 666.66
      - 300 x 300
+   * - Macro column
+     - 405.60, 396.90
+     - 1,002.08, 1,521.16
+     - 596.48 x 1,124.26
+   * - Channel A
+     - 405.60, 1,279.24
+     - 1,002.08, 1,402.38
+     - 596.48 x 123.14
+   * - Channel M
+     - 405.60, 897.46
+     - 1,002.08, 1,020.60
+     - 596.48 x 123.14
+   * - Channel B
+     - 405.60, 515.68
+     - 1,002.08, 638.82
+     - 596.48 x 123.14
+   * - Monitor pad sites (south 14 and 15)
+     - 1,360, 70
+     - 1,520, 320
+     - 160 x 250
 
 A later RTL change needs a reason from a report, a design review finding or a
-failing test, and the design review lists it with that reason.
+failing test, and the design review lists it with that reason. The changes
+made since the freeze are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Commit
+     - Files
+     - Change
+     - Reason
+   * - 860be0a
+     - ``rtl/tsi_lane.sv``, ``rtl/cm_lookup.sv``
+     - Each lane takes the ingress FIFO byte (with its valid, row-start and
+       frame-start flags) and its half of the lookup word (with column valid
+       and the column's kq, kr, TU-12 index, row 0, row 5 and buffer flags)
+       through one arrival register at the east end of its channel, before
+       its write and read sides. The egress FIFO is written 11 core edges
+       after a column is issued instead of 10.
+     - In the macro column the lookup word and the FIFO byte reach lanes A and
+       B only around the column's east end, 680 to 1,000 um from a bank output
+       register or the FIFO read mux to lane A's address pins or lane B's far
+       data-in pin. The earlier floorplan had 300 to 500 um there, and its
+       FIFO-to-lane-B path had only +0.187 ns of setup slack (design review,
+       DR-13).
+
+``line_out`` still reads the egress FIFO at the same count after ``sys_fp``,
+so the frame pulse latency stays 1,096 bus cycles. The bench passes on the
+changed RTL in all ten runs with that latency.
 
 Pinout
 ------
@@ -383,9 +502,25 @@ Power
 -----
 
 The core ring and grid are on TopMetal1 (vertical) and TopMetal2
-(horizontal). Metal1 carries the follow-pin rails, and horizontal Metal5
-straps cross each macro's vertical Metal4 supply pins. No strap crosses the
-keep-out. Signals route on Metal1 to Metal5.
+(horizontal). The ring has VSS inside and VDD outside, each 5 um wide. Metal1
+carries the follow-pin rails, and horizontal Metal5 straps cross each macro's
+vertical Metal4 supply pins. No strap crosses the keep-out. Signals route on
+Metal1 to Metal5.
+
+Each of the four ``VDD`` and four ``VSS`` pads has its own 30 um wide link from
+its TopMetal1 supply rail in the pad ring to the ring segment on its own side,
+so the grid is fed from all four sides. VDD links are on TopMetal2, because
+they cross the pad ring's VSS rail. VSS links cross the VDD ring, so they are
+on TopMetal1 on the north and south sides, where that ring is TopMetal2, and on
+TopMetal2 on the west and east sides. TopVia2 arrays join a link to a rail or
+ring on the other layer. The ring generator's own pad connection is not used,
+because it joins the ring to the pad ring's TopMetal1 rails only on the west
+and east sides, where those rails run in TopMetal1's direction, and there at
+every I/O cell.
+
+The static-drop analysis takes the eight link centres as its sources, one for
+each net on each side. The power-grid stage writes them to
+``build/craterlet/reports/supply_links.tsv``.
 
 The static drop must stay within 2% of the supply on each rail at 1.25 times
 the power of the peak workload, which is 1.6% at the workload's own power. The

@@ -63,7 +63,8 @@ set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 set macro_area [expr {6 * $macro_width * $macro_height}]
 
-# core size
+# core from the pad ring: 16 sites of 80 um a side set the die, and the core
+# keeps the pad-to-core gap on the site and row grids
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
         set core_site [$lib findSite $site]
@@ -71,43 +72,26 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {[$core_site getWidth] / double($dbu)}]
 set row_height [expr {[$core_site getHeight] / double($dbu)}]
-set west_x [snap_up $macro_side_margin $site_width]
-set east_x [snap_up [expr {$west_x + $macro_width + $macro_gap}] $site_width]
-set core_width [snap_up [expr {$east_x + $macro_width + $macro_side_margin}] $site_width]
-set needed_area [expr {($cell_area + $macro_area) / $target_utilization + $keepout_size * $keepout_size}]
-set core_height [snap_up [expr {$needed_area / $core_width}] $row_height]
-
-# the south macro row sits on the keep-out, and both channels need room for the
-# macro pins and their registers
-set south_row_y [snap_up [expr {$keepout_size + $macro_halo}] $row_height]
-set minimum_channel [expr {2 * $macro_halo + 60.0}]
-set minimum_height [expr {$south_row_y + 3 * $macro_height + 2 * $minimum_channel + $macro_top_margin}]
-set height_limited [expr {$core_height < $minimum_height}]
-if {$height_limited} {
-    set core_height [snap_up $minimum_height $row_height]
-}
-
-# die from the pad ring, which needs 16 sites of 80 um a side plus corners
 set io_offset [expr {$io_bondpad_size + $io_sealring_offset}]
 set ring_depth [expr {$io_offset + $io_site_length}]
 set pad_width 80.0
-set minimum_die [expr {2 * $ring_depth + $pad_sites_per_side * $pad_width}]
-set core_x [snap_up [expr {$ring_depth + $pad_to_core}] 0.48]
+set die_width [expr {2 * $ring_depth + $pad_sites_per_side * $pad_width}]
+set die_height $die_width
+set core_x [snap_up [expr {$ring_depth + $pad_to_core}] $site_width]
 set core_y [snap_up [expr {$ring_depth + $pad_to_core}] $row_height]
-set die_width [expr {ceil($core_x + $core_width + $ring_depth + $pad_to_core)}]
-set die_height [expr {ceil($core_y + $core_height + $ring_depth + $pad_to_core)}]
-set pad_limited 0
-if {$die_width < $minimum_die} {
-    set die_width $minimum_die
-    set pad_limited 1
-}
-if {$die_height < $minimum_die} {
-    set die_height $minimum_die
-    set core_height [snap_down [expr {$die_height - $core_y - $ring_depth - $pad_to_core}] $row_height]
-    set pad_limited 1
-}
+set core_width [snap_down [expr {$die_width - $ring_depth - $pad_to_core - $core_x}] $site_width]
+set core_height [snap_down [expr {$die_height - $ring_depth - $pad_to_core - $core_y}] $row_height]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
+
+# the logic and macros must fit the core at the target utilization, or the
+# die would have to grow past the pad ring
+set needed_area [expr {($cell_area + $macro_area) / $target_utilization + $keepout_size * $keepout_size}]
+set core_area [expr {$core_width * $core_height}]
+if {$needed_area > $core_area} {
+    error [format "logic needs %.0f um2 of core at %.0f%%, the pad ring leaves %.0f" \
+        $needed_area [expr {100 * $target_utilization}] $core_area]
+}
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y $core_right $core_top] -site $site
@@ -193,26 +177,36 @@ place_bondpad -bond bondpad_70x70 *u_pad_* -offset [list 5.0 [expr {-$io_bondpad
 remove_io_rows
 global_connect
 
-# macros, three rows of two
-set row_y [dict create]
-dict set row_y north [snap_down [expr {$core_height - $macro_top_margin - $macro_height}] $row_height]
-dict set row_y south $south_row_y
-set free [expr {[dict get $row_y north] - $south_row_y - 3 * $macro_height}]
-dict set row_y middle [snap_down [expr {$south_row_y + $macro_height + (1 - $channel_a_share) * $free}] $row_height]
-set row_pattern {north *u_tsi_a.* middle *u_cm_bank* south *u_tsi_b.*}
-set row_orient {north R0 middle MX south MX}
-
-foreach {row pattern} $row_pattern {
+# macros in one column against the west core edge, as three facing pairs:
+# lane A, connection memory and lane B from north to south. The upper macro
+# of a pair is R0 with its pins south and the lower one MX with its pins
+# north, so each pair shares one channel. Every macro sits on the row grid,
+# so the channel is what the core height leaves, rounded down to whole rows.
+set column_x [snap_up $macro_west_margin $site_width]
+set stack_free [expr {$core_height - 2 * $macro_edge_margin - 2 * $macro_back_gap - 6 * $macro_height}]
+set pair_pitch [snap_down [expr {$macro_height + $stack_free / 3}] $row_height]
+set back_pitch [snap_up [expr {$macro_height + $macro_back_gap}] $row_height]
+set channel_height [expr {$pair_pitch - $macro_height}]
+set stack_height [expr {3 * $pair_pitch + 2 * $back_pitch + $macro_height}]
+set bottom_margin [snap_down [expr {($core_height - $stack_height) / 2}] $row_height]
+set macro_y [dict create]
+set y $bottom_margin
+foreach {pair pattern} {south *u_tsi_b.* middle *u_cm_bank* north *u_tsi_a.*} {
     set members [lsort [lmap inst $macros {expr {[string match $pattern [$inst getName]] ? [$inst getName] : [continue]}}]]
     if {[llength $members] != 2} {
-        error "macro row $row: expected two instances matching $pattern, found [llength $members]"
+        error "macro pair $pair: expected two instances matching $pattern, found [llength $members]"
     }
-    foreach name $members x [list $west_x $east_x] {
-        place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + [dict get $row_y $row]}]] \
-            -orientation [dict get $row_orient $row] -exact
+    set lower_y $y
+    set upper_y [expr {$lower_y + $pair_pitch}]
+    foreach name $members orient {MX R0} offset [list $lower_y $upper_y] {
+        place_macro -macro_name $name -location [list [expr {$core_x + $column_x}] [expr {$core_y + $offset}]] \
+            -orientation $orient -exact
         [$block findInst $name] setPlacementStatus FIRM
     }
+    dict set macro_y $pair [list $lower_y $upper_y]
+    set y [expr {$upper_y + $back_pitch}]
 }
+set top_margin [expr {$core_height - ($y - $back_pitch + $macro_height)}]
 
 # keep-out for the process monitor
 set keepout [list [to_dbu [expr {$core_right - $keepout_size}]] [to_dbu $core_y] [to_dbu $core_right] [to_dbu [expr {$core_y + $keepout_size}]]]
@@ -243,7 +237,6 @@ foreach row [$block getRows] {
 
 
 # reports
-set core_area [expr {$core_width * $core_height}]
 set report [open $report_dir/floorplan.txt w]
 puts $report "die_um $die_width $die_height"
 puts $report [format "core_um %.3f %.3f %.3f %.3f" $core_x $core_y $core_right $core_top]
@@ -252,12 +245,15 @@ puts $report "cells $cell_count"
 puts $report "flip_flops $flop_count"
 puts $report "cell_area_scan_um2 [format %.0f $cell_area]"
 puts $report "macro_area_um2 [format %.0f $macro_area]"
+puts $report "needed_core_area_um2 [format %.0f $needed_area]"
 puts $report "utilization_less_keepout_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / ($core_area - $keepout_size * $keepout_size)}]]"
 puts $report "utilization_whole_core_pct [format %.2f [expr {100 * ($cell_area + $macro_area) / $core_area}]]"
-puts $report "height_limited $height_limited"
-puts $report "pad_limited $pad_limited"
-foreach row {north middle south} {
-    puts $report [format "macro_row_%s_y_um %.3f" $row [expr {$core_y + [dict get $row_y $row]}]]
+puts $report [format "column_x_um %.3f %.3f" [expr {$core_x + $column_x}] [expr {$core_x + $column_x + $macro_width}]]
+puts $report [format "channel_height_um %.3f" $channel_height]
+puts $report [format "stack_margins_um %.3f %.3f" $bottom_margin $top_margin]
+foreach pair {north middle south} {
+    lassign [dict get $macro_y $pair] lower upper
+    puts $report [format "macro_pair_%s_y_um %.3f %.3f" $pair [expr {$core_y + $lower}] [expr {$core_y + $upper}]]
 }
 close $report
 

@@ -4,10 +4,10 @@ load_stage $build_dir/3_scan.odb
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# core ring and grid, fed from the core supply pads
+# core ring and grid
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers $supply_layers -widths $ring_width -spacings $ring_spacing \
-    -core_offsets $ring_offset -connect_to_pads
+    -core_offsets $ring_offset
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset [expr {$strap_pitch / 2}] -extend_to_core_ring
@@ -25,5 +25,133 @@ add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# every core supply pad feeds the core ring on its own side. The pad ring's
+# own supply rails are TopMetal1 along each side, and the stock connection to
+# pads only joins them where they run in TopMetal1's direction, on the west
+# and east, so each pad gets a link of its own from its rail to its ring.
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set link_via [$tech findVia TopVia2EWNS]
+set via_pitch [expr {round(1.96 * $dbu)}]
+set via_reach [expr {round(0.95 * $dbu)}]
+
+proc box_list {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]
+}
+
+proc add_vias {swire box} {
+    lassign $box x1 y1 x2 y2
+    set columns [expr {($x2 - $x1 - 2 * $::via_reach) / $::via_pitch + 1}]
+    set rows [expr {($y2 - $y1 - 2 * $::via_reach) / $::via_pitch + 1}]
+    set x0 [expr {($x1 + $x2 - ($columns - 1) * $::via_pitch) / 2}]
+    set y0 [expr {($y1 + $y2 - ($rows - 1) * $::via_pitch) / 2}]
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            odb::dbSBox_create $swire $::link_via [expr {$x0 + $i * $::via_pitch}] [expr {$y0 + $j * $::via_pitch}] STRIPE
+        }
+    }
+}
+
+set report [open $report_dir/supply_links.tsv w]
+puts $report "pad\tnet\tside\tlayer\tx_um\ty_um"
+foreach {master net_name pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} {
+    set net [$block findNet $net_name]
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set pad [box_list [$inst getBBox]]
+        lassign $pad px1 py1 px2 py2
+        if {$px2 <= [$core xMin]} {
+            set side west
+        } elseif {$px1 >= [$core xMax]} {
+            set side east
+        } elseif {$py2 <= [$core yMin]} {
+            set side south
+        } else {
+            set side north
+        }
+        set vertical [expr {$side in {north south}}]
+
+        # the pad's own TopMetal1 rail on its core side, found in the master,
+        # whose core side is its top edge
+        set height [[$inst getMaster] getHeight]
+        set near -1
+        foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] eq "TopMetal1" && [$geometry yMax] > $near} {
+                    set near [$geometry yMax]
+                    set far [$geometry yMin]
+                }
+            }
+        }
+        set rail_near [expr {$height - $near}]
+        set rail_far [expr {$height - $far}]
+        switch $side {
+            west {set rail [list [expr {$px2 - $rail_far}] $py1 [expr {$px2 - $rail_near}] $py2]}
+            east {set rail [list [expr {$px1 + $rail_near}] $py1 [expr {$px1 + $rail_far}] $py2]}
+            south {set rail [list $px1 [expr {$py2 - $rail_far}] $px2 [expr {$py2 - $rail_near}]]}
+            north {set rail [list $px1 [expr {$py1 + $rail_near}] $px2 [expr {$py1 + $rail_far}]]}
+        }
+
+        # the ring of this net on the pad's side
+        set ring {}
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia]} {
+                    continue
+                }
+                set box [box_list $shape]
+                lassign $box x1 y1 x2 y2
+                set outside [expr {$side eq "west" ? $x2 <= [$core xMin] : $side eq "east" ? $x1 >= [$core xMax] :
+                    $side eq "south" ? $y2 <= [$core yMin] : $y1 >= [$core yMax]}]
+                set long [expr {$vertical ? $x2 - $x1 > [$core dx] : $y2 - $y1 > [$core dy]}]
+                if {$outside && $long} {
+                    set ring $box
+                    set ring_layer [[$shape getTechLayer] getName]
+                }
+            }
+        }
+        if {$ring eq {}} {
+            error "no $net_name ring segment on the $side side"
+        }
+
+        # the link runs from the rail across the ring, on the layer that
+        # crosses nothing of the other net
+        set half [expr {round($pad_link_width * $dbu / 2)}]
+        set middle [expr {$vertical ? ($px1 + $px2) / 2 : ($py1 + $py2) / 2}]
+        lassign $rail rx1 ry1 rx2 ry2
+        lassign $ring gx1 gy1 gx2 gy2
+        switch $side {
+            west {set link [list $rx1 [expr {$middle - $half}] $gx2 [expr {$middle + $half}]]}
+            east {set link [list $gx1 [expr {$middle - $half}] $rx2 [expr {$middle + $half}]]}
+            south {set link [list [expr {$middle - $half}] $ry1 [expr {$middle + $half}] $gy2]}
+            north {set link [list [expr {$middle - $half}] $gy1 [expr {$middle + $half}] $ry2]}
+        }
+        set link_layer [expr {$net_name eq "VSS" && $vertical ? "TopMetal1" : "TopMetal2"}]
+        odb::dbSBox_create $swire [$tech findLayer $link_layer] {*}$link STRIPE
+        if {$link_layer ne "TopMetal1"} {
+            add_vias $swire [overlap $link $rail]
+        }
+        if {$link_layer ne $ring_layer} {
+            add_vias $swire [overlap $link $ring]
+        }
+        lassign $link lx1 ly1 lx2 ly2
+        puts $report [format "%s\t%s\t%s\t%s\t%.2f\t%.2f" [$inst getName] $net_name $side $link_layer \
+            [expr {($lx1 + $lx2) / 2.0 / $dbu}] [expr {($ly1 + $ly2) / 2.0 / $dbu}]]
+    }
+}
+close $report
+
 
 write_db $build_dir/4_pdn.odb

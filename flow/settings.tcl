@@ -47,11 +47,10 @@ set pass_buffer {sg13g2_buf_1 A X}
 # floorplan
 set site CoreSite
 set target_utilization 0.52
-set macro_gap 60.0
-set macro_side_margin 40.0
-set macro_top_margin 50.0
+set macro_west_margin 40.0
+set macro_edge_margin 30.0
+set macro_back_gap 20.0
 set macro_halo 10.0
-set channel_a_share 0.55
 set keepout_size 300.0
 set pad_to_core 45.0
 set pad_sites_per_side 16
@@ -75,6 +74,7 @@ set strap_width 2.2
 set strap_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 10.0
+set pad_link_width 30.0
 
 # placement
 set place_density 0.62

@@ -7,8 +7,10 @@ import odb
 TARGET_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 KEEPOUT_UM = 300.0
-TOP_MARGIN_UM = 50.0
-MINIMUM_MACRO_GAP_UM = 60.0
+COLUMN_WEST_UM = 40.0
+CHANNEL_UM = (120.0, 130.0)
+MINIMUM_BACK_GAP_UM = 20.0
+MINIMUM_EDGE_MARGIN_UM = 20.0
 CHAIN_BALANCE = 0.05
 LOCKUP_MASTER = "sg13g2_dllrq"
 REPEATERS = ("sg13g2_buf", "sg13g2_dlygate", "sg13g2_inv")
@@ -25,11 +27,12 @@ SUPPLY_PADS = {
     "sg13g2_IOPadIOVss": "IOVSS",
 }
 
-# macro rows: instance pattern, orientation, edge that the pins face
-MACRO_ROWS = [
-    ("north", r"\.u_tsi_a\.", "R0", "south"),
-    ("middle", r"\.u_cm_bank[01]\.", "MX", "north"),
-    ("south", r"\.u_tsi_b\.", "MX", "north"),
+# macro pairs, north to south: the upper macro is R0 with its pins south,
+# the lower one MX with its pins north
+MACRO_PAIRS = [
+    ("north", r"\.u_tsi_a\."),
+    ("middle", r"\.u_cm_bank[01]\."),
+    ("south", r"\.u_tsi_b\."),
 ]
 
 results = []
@@ -91,6 +94,9 @@ def check_utilization(block, dbu, core, die):
     else:
         record(within, "utilization", detail)
     record(plain_flops == 0, "scan flops", f"{plain_flops} flip-flops without scan")
+    die_area = die_sides[0] * die_sides[1]
+    record(die_area <= PAD_RING_MINIMUM_UM ** 2 + 1.0, "die area",
+           f"{die_area:.0f} um2, the pad ring needs {PAD_RING_MINIMUM_UM ** 2:.0f}")
 
 
 def check_keepout(block, dbu, core):
@@ -137,8 +143,9 @@ def pad_name(inst):
     return ports[0] if len(ports) == 1 else None
 
 
-def check_pads(block, dbu, die, pad_map_path):
+def check_pads(block, dbu, die, pad_map_path, keepout):
     expected = {}
+    empty = []
     with open(pad_map_path) as pad_map:
         header = pad_map.readline().rstrip("\n").split("\t")
         if header[:3] != ["side", "site", "pad"]:
@@ -148,6 +155,8 @@ def check_pads(block, dbu, die, pad_map_path):
             side, site, pad = line.rstrip("\n").split("\t")[:3]
             if pad != "-":
                 expected.setdefault(side, []).append((int(site), pad))
+            else:
+                empty.append((side, int(site)))
 
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -179,6 +188,15 @@ def check_pads(block, dbu, die, pad_map_path):
         want_sites = [site for site, _ in sorted(expected.get(side, []))]
         record(sites == want_sites, f"pad sites {side}", f"sites {sites}")
 
+    # the monitor's empty sites lie wholly beside the keep-out
+    pitch = (width - 2 * RING_DEPTH_UM * dbu) / PAD_SITES
+    spans = [(side, site, RING_DEPTH_UM * dbu + (site - 1) * pitch, RING_DEPTH_UM * dbu + site * pitch)
+             for side, site in empty]
+    beside = [side == "south" and keepout[0] <= low and high <= keepout[2] for side, site, low, high in spans]
+    record(len(empty) == 2 and all(beside), "monitor sites",
+           ", ".join(f"{side} {site} at x {low / dbu:.1f} to {high / dbu:.1f} um" for side, site, low, high in spans)
+           + f", keep-out x {keepout[0] / dbu:.2f} to {keepout[2] / dbu:.2f} um")
+
 
 def facing_edge(inst):
     box = box_of(inst.getBBox())
@@ -202,33 +220,40 @@ def facing_edge(inst):
 def check_macros(block, dbu, core, keepout):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     record(len(macros) == 6, "macro count", f"{len(macros)} macros")
-    row_boxes = {}
-    for row, pattern, orient, edge in MACRO_ROWS:
+    column_x = {box_of(m.getBBox())[0] for m in macros}
+    west = (min(column_x) - core[0]) / dbu if column_x else 0.0
+    record(len(column_x) == 1 and abs(west - COLUMN_WEST_UM) < 1.0, "macro column",
+           f"west edges {sorted(x / dbu for x in column_x)} um, {west:.2f} um from the core edge")
+    pairs = []
+    for pair, pattern in MACRO_PAIRS:
         members = sorted((m for m in macros if re.search(pattern, m.getName())),
-                         key=lambda m: m.getBBox().xMin())
+                         key=lambda m: m.getBBox().yMin())
         if len(members) != 2:
-            record(False, f"macro row {row}", f"{len(members)} macros match {pattern}")
+            record(False, f"macro pair {pair}", f"{len(members)} macros match {pattern}")
             continue
-        boxes = [box_of(m.getBBox()) for m in members]
-        row_boxes[row] = boxes
-        same_row = boxes[0][1] == boxes[1][1]
-        gap = (boxes[1][0] - boxes[0][2]) / dbu
-        record(same_row and gap >= MINIMUM_MACRO_GAP_UM, f"macro row {row}",
-               f"bottoms {boxes[0][1] / dbu:.2f} and {boxes[1][1] / dbu:.2f} um, gap {gap:.2f} um")
-        for macro in members:
+        lower, upper = (box_of(m.getBBox()) for m in members)
+        channel = (upper[1] - lower[3]) / dbu
+        record(CHANNEL_UM[0] <= channel <= CHANNEL_UM[1], f"macro pair {pair}",
+               f"channel {channel:.2f} um, allowed {CHANNEL_UM[0]} to {CHANNEL_UM[1]}")
+        for macro, orient, edge in zip(members, ("MX", "R0"), ("north", "south")):
             orientation = macro.getOrient()
             facing = facing_edge(macro)
             record(orientation == orient and facing == edge, f"macro {macro.getName()}",
                    f"{orientation}, pins face {facing} (want {orient}, {edge})")
+        pairs.append((lower, upper))
 
-    if len(row_boxes) == 3:
-        north, middle, south = (row_boxes[r][0] for r in ("north", "middle", "south"))
-        margin = (core[3] - north[3]) / dbu
-        record(TOP_MARGIN_UM <= margin < TOP_MARGIN_UM + 4.0, "north row margin",
-               f"{margin:.2f} um below the core edge")
-        record(north[1] > middle[3] and middle[1] > south[3], "row order", "north, middle, south")
-        record(south[1] >= keepout[3], "south row above keep-out",
-               f"south row bottom {south[1] / dbu:.2f} um, keep-out top {keepout[3] / dbu:.2f} um")
+    if len(pairs) == 3:
+        north, middle, south = pairs
+        top = (core[3] - north[1][3]) / dbu
+        bottom = (south[0][1] - core[1]) / dbu
+        record(top >= MINIMUM_EDGE_MARGIN_UM and bottom >= MINIMUM_EDGE_MARGIN_UM, "column margins",
+               f"{top:.2f} um below the core's north edge, {bottom:.2f} um above its south edge")
+        backs = [(north[0][1] - middle[1][3]) / dbu, (middle[0][1] - south[1][3]) / dbu]
+        record(min(backs) >= MINIMUM_BACK_GAP_UM, "pair order and gaps",
+               f"north, middle, south with {backs[0]:.2f} and {backs[1]:.2f} um between backs")
+        column = (min(b[0] for p in pairs for b in p), south[0][1], max(b[2] for p in pairs for b in p), north[1][3])
+        record(not overlaps(column, keepout), "column clear of keep-out",
+               f"column east edge {column[2] / dbu:.2f} um, keep-out west edge {keepout[0] / dbu:.2f} um")
 
 
 def check_layers(block, settings_path):
@@ -386,7 +411,7 @@ def main():
 
     check_utilization(block, dbu, core, die)
     keepout = check_keepout(block, dbu, core)
-    check_pads(block, dbu, die, args.pad_map)
+    check_pads(block, dbu, die, args.pad_map, keepout)
     check_macros(block, dbu, core, keepout)
     check_layers(block, args.settings)
     check_chains(block)

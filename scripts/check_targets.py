@@ -26,6 +26,8 @@ FLOORPLAN_ITEMS = [
     "keep-out wires and straps",
     "signal wires",
     "port pins",
+    "monitor sites",
+    "die area",
 ] + [f"{kind} {side}" for side in ("west", "north", "east", "south") for kind in ("pads", "pad sites")]
 FLOORPLAN_LINE = re.compile(r"^(PASS|FAIL) ([^:]+): (.*)$")
 FLOORPLAN_OTHER = [

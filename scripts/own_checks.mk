@@ -8,7 +8,7 @@ TARGET_INPUTS := --pad-map flow/pad_map.tsv --settings flow/settings.tcl
 
 .PHONY: own-checks own-checks-bad scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
 
-OWN_CHECKS := scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
+OWN_CHECKS := check-floorplan scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -65,6 +65,7 @@ own-checks-bad:
 	$(call expect_failure,wire_in_keepout,keep-out wires and straps,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/wire_in_keepout.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case pads_swapped --out $(OWN_BAD)/pads_swapped.odb
 	$(call expect_failure,pads_swapped,pads west,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/pads_swapped.odb $(TARGET_INPUTS))
+	$(call expect_failure,monitor_site_overlap,monitor sites,$(OWN_OPENROAD) scripts/check_targets.py --odb $(FINAL_ODB) --pad-map tests/cases/pad_map_monitor_overlap.tsv --settings flow/settings.tcl)
 
 # signal wires and port pins above Metal5
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case wire_on_topmetal --out $(OWN_BAD)/wire_on_topmetal.odb

@@ -50,13 +50,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one clock domain to the next"
 
-# the grid is fed where its stubs meet the pad ring's supply rails, at the stub
-# nearest each supply pad; the north and south pads reach the grid through the
-# pad ring's rails, which have stubs on the west and east sides only
+# each core supply pad feeds the ring on its own side through its own link
+# (flow/pdn.tcl), and each source is the centre of one link, as the pdn
+# stage reports it in supply_links.tsv
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 1775.00, 1139.99], ["TopMetal2", 289.00, 1539.99], ["TopMetal2", 289.00, 420.00], ["TopMetal2", 289.00, 1379.99]]
-sources.VSS = [["TopMetal2", 1755.00, 1006.65], ["TopMetal2", 1755.00, 1486.65], ["TopMetal2", 1755.00, 446.65], ["TopMetal2", 309.00, 1086.65]]
+sources.VDD = [["TopMetal2", 316.89, 1320.00], ["TopMetal2", 920.00, 1602.54], ["TopMetal2", 1603.11, 1080.00], ["TopMetal2", 840.00, 317.58]]
+sources.VSS = [["TopMetal2", 330.39, 1080.00], ["TopMetal1", 1000.00, 1589.04], ["TopMetal2", 1589.61, 1000.00], ["TopMetal1", 1000.00, 331.08]]
 
 # clock domain crossings
 [[crossing]]
