@@ -101,17 +101,18 @@ route: detail_route
 
 # the last timing misses are mended on the routed design with extracted
 # parasitics: shift-mode hold first, then functional setup and hold
+# (arguments: stage, mode, input without .odb, output, further inputs)
+define eco_stage
+@$(STAGE) $(1) "flow/extract.tcl flow/eco.tcl $(COMMON) $(5) $(3).odb" \
+	bash -c "EXTRACT_INPUT=$(3).odb EXTRACT_SPEF=$(3).spef $(OPENROAD) flow/extract.tcl \
+	&& ECO_MODE=$(2) ECO_INPUT=$(3).odb ECO_SPEF=$(3).spef ECO_OUTPUT=$(4) $(OPENROAD) flow/eco.tcl"
+endef
+
 eco_shift: detail_route
-	@$(STAGE) eco_shift "flow/extract.tcl flow/eco.tcl $(COMMON) constraints/shift.sdc $(BUILD_DIR)/6_3_detail_route.odb" \
-		bash -c "EXTRACT_INPUT=$(BUILD_DIR)/6_3_detail_route.odb EXTRACT_SPEF=$(BUILD_DIR)/6_3_detail_route.spef \
-		$(OPENROAD) flow/extract.tcl && ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/6_3_detail_route.odb \
-		ECO_SPEF=$(BUILD_DIR)/6_3_detail_route.spef ECO_OUTPUT=$(BUILD_DIR)/6_4_eco_shift.odb $(OPENROAD) flow/eco.tcl"
+	$(call eco_stage,eco_shift,shift,$(BUILD_DIR)/6_3_detail_route,$(BUILD_DIR)/6_4_eco_shift.odb,constraints/shift.sdc)
 
 eco: eco_shift
-	@$(STAGE) eco "flow/extract.tcl flow/eco.tcl $(COMMON) $(BUILD_DIR)/6_4_eco_shift.odb" \
-		bash -c "EXTRACT_INPUT=$(BUILD_DIR)/6_4_eco_shift.odb EXTRACT_SPEF=$(BUILD_DIR)/6_4_eco_shift.spef \
-		$(OPENROAD) flow/extract.tcl && ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/6_4_eco_shift.odb \
-		ECO_SPEF=$(BUILD_DIR)/6_4_eco_shift.spef ECO_OUTPUT=$(BUILD_DIR)/6_5_eco.odb $(OPENROAD) flow/eco.tcl"
+	$(call eco_stage,eco,func,$(BUILD_DIR)/6_4_eco_shift,$(BUILD_DIR)/6_5_eco.odb)
 
 # filler, netlists, parasitics and the stream
 final: eco
@@ -130,10 +131,12 @@ layout_picture: gds
 
 # sign-off from the sources: every stage, the command, then the project's own checks
 SIGNOFF_OUT := build/signoff/craterlet
+# the checks run side by side and their results do not depend on the count
+SIGNOFF_JOBS ?= 12
 
 signoff: gds layout_picture
 	@set -o pipefail; status=0; \
-	signoff run signoff/craterlet.toml -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
+	signoff run signoff/craterlet.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

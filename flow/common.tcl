@@ -58,6 +58,28 @@ proc load_stage_corners {odb} {
     }
 }
 
+# the rules hold one nominal model, and the max and min RC corners scale every
+# capacitance by 1.12 and 0.88 in the unit line, as sign-off does (the slow
+# corner reads the max file and the fast corner the min file)
+proc write_parasitics {spef} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+
+    set channel [open $spef]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line -indices {^\*C_UNIT .*$} $text where]
+        || ![regexp {^\*C_UNIT ([0-9.eE+-]+) (\S+)$} [string range $text {*}$where] -> value unit]} {
+        error "no capacitance unit in $spef"
+    }
+    foreach {corner scale} {max 1.12 min 0.88} {
+        set channel [open [file rootname $spef]_$corner.spef w]
+        puts -nonewline $channel [string replace $text {*}$where [format "*C_UNIT %.6g %s" [expr {$value * $scale}] $unit]]
+        close $channel
+    }
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

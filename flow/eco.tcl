@@ -7,11 +7,12 @@ if {$mode eq "shift"} {
     set ::env(SDC_FILE) $shift_sdc
     set ::clock_tree_built 1
 }
+
 load_stage_corners $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+set spef_base [file rootname $::env(ECO_SPEF)]
+read_spef -corner slow ${spef_base}_max.spef
+read_spef -corner fast ${spef_base}_min.spef
 if {$mode eq "func"} {
     # with two corners loaded the forwarded line_clk mixes their latencies,
     # and the line bus was balanced by hand at one corner
@@ -21,12 +22,11 @@ if {$mode eq "func"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# the flow extracts nominal RC, and sign-off times the slow corner with 12%
-# more capacitance and the fast one with 12% less; on run 13 the flow read the
-# worst setup path at +0.348 ns where sign-off read -0.024, and the worst shift
-# hold at -0.115 where sign-off read -0.065
-set eco_setup_margin 0.45
-set eco_hold_margin 0.1
+# with the max and min RC files this session reads every setup and hold slack
+# as sign-off does on the same database, so the margins only cover what the
+# ECO's own legalization and rerouting change
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
 set eco_decap_room 2.0
 report_group_slack $report_dir/eco_${mode}_before_slow.tsv slow
 report_group_slack $report_dir/eco_${mode}_before_hold_fast.tsv fast min
@@ -35,10 +35,69 @@ proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
 }
 
+# a new or resized cell takes the place of the decap around it
+proc remove_decap_near {inst room} {
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $room}]
+    set right [expr {[$box xMax] + $room}]
+    set bottom [expr {[$box yMin] - $room}]
+    set top [expr {[$box yMax] + $room}]
+    set kept {}
+    set removed 0
+    foreach entry $::decaps {
+        lassign $entry decap x0 y0 x1 y1
+        if {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+            odb::dbInst_destroy $decap
+            incr removed
+        } else {
+            lappend kept $entry
+        }
+    }
+    set ::decaps $kept
+    return $removed
+}
+
+# legalizes the given cells with every other placed cell held
+proc place_only {cells} {
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving $inst 1
+    }
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED FIRM} && ![dict exists $moving $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [list $inst $status]
+        }
+    }
+    detailed_placement
+    foreach entry $locked {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    check_placement -verbose
+}
+
+proc router_violations {file} {
+    if {![file exists $file]} {
+        error "the router wrote no violation report $file"
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
 # what every cell and net looks like before the repair
 set cells_before {}
+set decaps {}
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set master [[$inst getMaster] getName]
+    dict set cells_before [$inst getName] [list $master [$inst getLocation]]
+    if {[string match sg13g2_decap_* $master]} {
+        set box [$inst getBBox]
+        lappend decaps [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 set nets_before {}
 foreach net [$block getNets] {
@@ -57,7 +116,6 @@ if {$mode eq "shift"} {
         -skip_buffer_removal -skip_gate_cloning
 }
 
-# new and resized cells take the place of the decap around them
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -68,34 +126,9 @@ foreach inst [$block getInsts] {
 set room [expr {round($eco_decap_room * $dbu)}]
 set removed_decap 0
 foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-        if {![string match sg13g2_decap_* [[$other getMaster] getName]]} {
-            continue
-        }
-        set near [$other getBBox]
-        if {[$near xMax] > [$box xMin] - $room && [$near xMin] < [$box xMax] + $room
-            && [$near yMax] > [$box yMin] - $room && [$near yMin] < [$box yMax] + $room} {
-            odb::dbInst_destroy $other
-            incr removed_decap
-        }
-    }
+    incr removed_decap [remove_decap_near $inst $room]
 }
-
-# only the changed cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM} && [lsearch -exact $changed $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend locked [list $inst $status]
-    }
-}
-detailed_placement
-foreach entry $locked {
-    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
-}
-check_placement -verbose
+place_only $changed
 
 # every net whose pins changed, moved or are new is routed again
 set rerouted {}
@@ -125,19 +158,88 @@ foreach name [dict keys $rerouted] {
 }
 global_route -end_incremental
 
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set drc_report $report_dir/eco_${mode}_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
+detailed_route {*}$route_args
+set violations [router_violations $drc_report]
+
+# antenna diodes
+# a diode goes beside every gate that breaks the rule, and only the diode
+# moves and only its net is routed again, because repair_antennas on the
+# incremental global routes moved other wires until the router found a pin
+# without access (DRT-1231)
+set eco_antenna_rounds 3
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diodes 0
+for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
+    set antenna_report $report_dir/eco_${mode}_antennas_round$round.txt
+    set violating_nets [check_antennas -report_file $antenna_report]
+    if {$violating_nets == 0} {
+        break
+    }
+
+    # gates that break the rule, by net
+    set gates {}
+    set channel [open $antenna_report]
+    foreach line [split [read $channel] \n] {
+        regexp {^\s*Net:\s+(\S+)} $line -> net_name
+        regexp {^\s*Pin:\s+(\S+)} $line -> pin_name
+        if {[string match *VIOLATED* $line]} {
+            dict set gates $net_name $pin_name 1
+        }
+    }
+    close $channel
+    if {[dict size $gates] != $violating_nets} {
+        error "$antenna_report lists [dict size $gates] nets with violations, check_antennas counted $violating_nets"
+    }
+
+    global_route -start_incremental
+    set new_diodes {}
+    dict for {net_name pins} $gates {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} {
+            error "no net $net_name from $antenna_report"
+        }
+        foreach pin_name [dict keys $pins] {
+            set gate [$block findInst [string range $pin_name 0 [string last / $pin_name]-1]]
+            if {$gate eq "NULL"} {
+                error "no instance for $pin_name from $antenna_report"
+            }
+            set diode [odb::dbInst_create $block $diode_master eco_${mode}_diode_[incr diodes]]
+            if {$diode eq "NULL"} {
+                error "cannot add diode eco_${mode}_diode_$diodes"
+            }
+            set box [$gate getBBox]
+            $diode setOrient [$gate getOrient]
+            $diode setLocation [$box xMax] [$box yMin]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr removed_decap [remove_decap_near $diode $room]
+            lappend new_diodes $diode
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    place_only $new_diodes
+    global_route -end_incremental
+
+    detailed_route {*}$route_args
+    set violations [router_violations $drc_report]
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_${mode}_antennas.txt]
+global_connect
+
 set report [open $report_dir/eco_$mode.txt w]
 puts $report "changed_cells [llength $changed]"
 puts $report "removed_decap $removed_decap"
 puts $report "rerouted_nets [dict size $rerouted]"
+puts $report "antenna_diodes $diodes"
+puts $report "antenna_nets_left $antenna_nets"
+puts $report "router_violations $violations"
 close $report
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set route_args [list -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $route_iterations -verbose 1]
-detailed_route {*}$route_args
-
-# a diode round here routes the whole die again (12 minutes), and in run 13
-# one violation outlived two rounds, so what is left goes to sign-off's check
-check_antennas -report_file $report_dir/eco_${mode}_antennas.txt
-global_connect
+puts [exec cat $report_dir/eco_$mode.txt]
 
 write_db $::env(ECO_OUTPUT)

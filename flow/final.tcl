@@ -29,10 +29,8 @@ foreach obstruction [$block getObstructions] {
 write_def $build_dir/6_final.def
 
 # the router's patches are gone after extraction, so it comes last
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_parasitics $build_dir/6_final.spef
+read_spef $build_dir/6_final_max.spef
 
 report_group_slack $report_dir/final_slack_slow.tsv
 report_worst_paths $report_dir/final_timing.txt

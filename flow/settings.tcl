@@ -9,17 +9,19 @@ set lef_files [list \
     $platform_dir/lef/bondpad_70x70.lef \
     $platform_dir/lef/$sram_master.lef]
 
-# Liberty comes from the kit, because the platform's copy of the SRAM view
-# gives A_DOUT a max_capacitance of 6.4e-14 pF, which stops the resizer
+# the standard cells are timed with the platform's Liberty, which sign-off
+# reads too (the kit's newer revision reads about 1% slower); the SRAM and pad
+# views come from the kit, because the platform's copy of the SRAM view gives
+# A_DOUT a max_capacitance of 6.4e-14 pF, which stops the resizer
 set kit_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set stdcell_slow_lib $kit_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set stdcell_slow_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set slow_libs [list \
     $stdcell_slow_lib \
     $kit_lib_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $kit_lib_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 
 set fast_libs [list \
-    $kit_lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_lib_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $kit_lib_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
