@@ -47,7 +47,8 @@
       "+test=soft_reset",
       "+test=chip_reset",
       "+test=moved_fp",
-      "+test=reset_fp"
+      "+test=reset_fp",
+      "+test=bist_fault +sram_fault=u_tsi_a.u_ram0,u_tsi_a.u_ram1,u_tsi_b.u_ram0,u_tsi_b.u_ram1,u_cm_bank0,u_cm_bank1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -342,12 +342,12 @@ and ignore writes.
      - ``INGRESS_OVERFLOWS``
      - RO, clear on write
      - 0x0000
-     - Bytes pairs dropped because the ingress FIFO was full
+     - Ingress overflow events seen by the core domain (see below)
    * - 0x06
      - ``EGRESS_UNDERRUNS``
      - RO, clear on write
      - 0x0000
-     - Line cycles in an aligned frame with the egress FIFO empty
+     - Egress underrun events seen by the core domain (see below)
    * - 0x07
      - ``REALIGNS``
      - RO, clear on write
@@ -418,7 +418,17 @@ and ignore writes.
 
 ``LAST_CLASS`` gives the class of the last commit: 0 no change, 1 high order,
 2 low order, 3 mixed. The error counters stop at 0xFFFF. An event in the same
-cycle as a clearing write is lost. ``REALIGNS`` counts realignments, and a
+cycle as a clearing write is lost.
+
+``INGRESS_OVERFLOWS`` and ``EGRESS_UNDERRUNS`` count events of the bus
+domain. The bus side toggles a flag for every byte pair dropped at a full
+ingress FIFO and for every line cycle of an aligned frame with the egress FIFO
+empty, and the core domain counts each change of the synchronized flag that it
+samples. Because the ingress FIFO can only fill while ``core_clk`` runs
+slower than the bus or is stopped, the core domain then misses changes, so
+``INGRESS_OVERFLOWS`` is non-zero after any overflow but does not give the
+number of dropped pairs. Within the specified ``core_clk`` frequency neither
+event occurs. ``REALIGNS`` counts realignments, and a
 request that arrives while one is in progress joins it. ``LINE_ALIGNED`` is high while the line bus carries
 frames. ``DATAPATH_RESET`` is high while the datapath is held in reset for any
 reason.

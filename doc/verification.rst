@@ -68,6 +68,14 @@ release, and prints ``FIGURE fp_latency_cycles``.
        frame exactly 1,096 cycles later. The first two wordings of this rule
        in the interface specification were wrong by one edge each, and this
        run showed it.
+   * - ``test=bist_fault``
+     - Seven BIST runs. In each of the first six the SRAM model sticks bit 29
+       of one macro's read data at 1, in the order of the ``FAIL`` bits, and
+       ``BIST_STATUS`` must read done, no pass and that macro's fail flag
+       alone. The seventh has no fault and must pass on all six macros. A new
+       map is then committed and checked. The run's ``+sram_fault`` names the
+       macros, and the model counts BIST sessions of more than 100 clocks, so
+       the same run works on RTL and netlists.
 
 The runs pass from random flip-flop and SRAM contents as well as from zeros,
 which sign-off also repeats on the netlists. The bench pulses ``spi_csn``
@@ -80,3 +88,40 @@ Cases that the bench does not cover: ``spi_miso`` after a release with
 multiframe before a low-order swap beyond position 10, a commit refused for
 the copy, a bank read refused for the clear, and the first frame pulse after
 a soft reset or at clock offsets other than nominal.
+
+Mutants
+-------
+
+The SRAM simulation model that sign-off uses for every run wraps the kit's
+behavioural core (``tb/sram_256x48_model.sv``). Without ``+sram_fault`` it
+behaves as the kit's model. With it, it sticks bit 29 of the named macro's
+read data at 1 during one BIST, so that ``test=bist_fault`` can show each
+collar's compare.
+
+Four of the 30 drawn mutants survive the bench (run of ``signoff --only
+mutants`` on the RTL of 860be0a with ``test=bist_fault``: 26 of 30 caught,
+and 17 of 20 in the control draw):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no run catches it
+   * - Stage 1 of bit 2, and the output of bit 1, of the ingress FIFO's
+       read-pointer synchronizer, stuck
+     - The ingress FIFO never fills while ``core_clk`` runs within its
+       specified frequency, so the write side never compares against a
+       pointer that is near full. A run with ``core_clk`` held was tried. It
+       fills the FIFO, but the outcome on the line bus until the next
+       realignment, and the count in ``INGRESS_OVERFLOWS``, are not defined
+       exactly enough to check (the counter undercounts whenever the core is
+       slower than the bus), and with ``core_clk`` at 14 ns or 25 ns the
+       row-buffer assertion in ``tsi_lane`` fires.
+   * - ``fp_q`` in ``bus_in`` without reset
+     - The ingress FIFO reads full until two ``sys_clk`` edges after this
+       register leaves reset, so no pulse it holds is taken
+       (``test=reset_fp`` checks that boundary).
+   * - ``held_write`` in ``spi_port`` without reset
+     - The flag is written before every request, so its reset value is never
+       read.

@@ -20,6 +20,10 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+# the kit's behavioural core, wrapped so that a bench run can stick one read
+# data bit of a named macro during BIST (+sram_fault); without that argument
+# the model is the kit's
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_256x48_model.sv"]
 
 # pad views for each locked corner
 [[corner]]

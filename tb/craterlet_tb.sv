@@ -1265,21 +1265,40 @@ module craterlet_tb;
         wait_line_frames(2);
     endtask
 
-    task automatic run_bist();
-        logic [15:0] status;
-        longint last_running;
-        int polls;
-        power_up();
-        bring_up(MAP_SMALL, 8'h00, 12'h010);
-        wait_line_frames(1);
-
-        // BIST in mid-traffic, and the requests it refuses
+    // BIST started inside a line frame
+    task automatic bist_start();
         wait_safe();
         disturb_begin();
         reg_write(BIST_CMD, 16'h0001);
         quiet_from = cycle_at(spi_edge_23_at) + 32;
         quiet_until = 0;
         active_map = MAP_UNUSED;
+    endtask
+
+    // poll until DONE, then expect recovery from the next sys_fp
+    task automatic bist_wait(output logic [15:0] status);
+        longint last_running;
+        int polls;
+        polls = 0;
+        last_running = 0;
+        do begin
+            reg_read(BIST_STATUS, status);
+            if (!status[0]) last_running = cycle_at(spi_edge_7_at);
+            polls++;
+        end while (!status[0] && polls < 60);
+        quiet_until = last_running;
+        disturb_end(cycle_at(spi_edge_7_at) + 64);
+        banks_cleared();
+    endtask
+
+    task automatic run_bist();
+        logic [15:0] status;
+        power_up();
+        bring_up(MAP_SMALL, 8'h00, 12'h010);
+        wait_line_frames(1);
+
+        // BIST in mid-traffic, and the requests it refuses
+        bist_start();
         reg_write(CM_DATA2, 16'h00A5);
         reg_write(CM_READ, 16'h0001);
         reg_write(COMMIT, 16'h0001);
@@ -1294,18 +1313,9 @@ module craterlet_tb;
         reg_check(CM_DATA0, 16'hFFFF, cm_data[0], "CM_DATA0 left by a refused read");
         cm_data[2] = 16'h00A5;
 
-        polls = 0;
-        last_running = 0;
-        do begin
-            reg_read(BIST_STATUS, status);
-            if (!status[0]) last_running = cycle_at(spi_edge_7_at);
-            polls++;
-        end while (!status[0] && polls < 60);
+        bist_wait(status);
         if (status !== 16'h0003) fail($sformatf("BIST_STATUS 0x%04h after BIST, expected 0x0003", status));
         else note("BIST passed on all six macros");
-        quiet_until = last_running;
-        disturb_end(cycle_at(spi_edge_7_at) + 64);
-        banks_cleared();
         reg_check(STATUS, BIST_RUNNING | BANKS_READY | COMMIT_PENDING | COPY_RUNNING, BANKS_READY,
                   "status after BIST");
         wait_recovered("BIST");
@@ -1315,6 +1325,33 @@ module craterlet_tb;
         end
 
         // traffic again on a new map
+        write_standby(MAP_PART);
+        load_and_commit(MAP_PART, 12'h200);
+        wait_line_frames(1);
+    endtask
+
+    // seven BISTs, each of the first six with a stuck read data bit in the
+    // macro of the next FAIL bit. The SRAM model places the faults from
+    // +sram_fault, which must list the macros in FAIL bit order
+    task automatic run_bist_fault();
+        logic [15:0] status;
+        logic [15:0] expected;
+        if (!$test$plusargs("sram_fault=")) fail("bench: test=bist_fault needs +sram_fault");
+        power_up();
+        wait_line_frames(1);
+
+        for (int k = 0; k <= 6; k++) begin
+            expected = k < 6 ? {2'b00, 6'(1 << k), 8'h01} : 16'h0003;
+            bist_start();
+            bist_wait(status);
+            if (status !== expected)
+                fail($sformatf("BIST_STATUS 0x%04h in BIST %0d, expected 0x%04h", status, k + 1, expected));
+            else if (k < 6) note($sformatf("BIST %0d failed on FAIL bit %0d alone", k + 1, k + 8));
+            else note("BIST passed on all six macros after the faults");
+            wait_recovered("BIST");
+        end
+
+        // traffic through every macro again
         write_standby(MAP_PART);
         load_and_commit(MAP_PART, 12'h200);
         wait_line_frames(1);
@@ -1821,6 +1858,7 @@ module craterlet_tb;
             "chip_reset": run_chip_reset();
             "moved_fp": run_moved_fp();
             "reset_fp": run_reset_fp();
+            "bist_fault": run_bist_fault();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         final_checks();
