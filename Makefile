@@ -174,4 +174,5 @@ ci-flow: flow-checks check-floorplan check-floorplan-bad
 clean-flow:
 	rm -rf $(BUILD_DIR)
 
+include scripts/views.mk
 include scripts/ci.mk

@@ -8,47 +8,278 @@ and the design in Craterlet-VCAT specification.
 Hand-off views
 --------------
 
-``make gds`` builds the views from the sources, and ``make signoff`` runs the
-sign-off on them. Nothing built is kept in the repository.
+``make views`` writes the hand-off views from the final database into
+``build/craterlet/views/``, after ``make gds``. Each view is read back by the
+tool that consumes it, and only then does ``manifest.tsv`` list it with its
+source, the script that made it and its SHA-256. A copied view must still
+match its source exactly.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Built file
+     - File
+     - Made by
+     - Read back
    * - GDS with seal ring and density fill
-     - ``build/craterlet/6_final.gds``
-   * - Netlist for simulation, and with physical cells for LVS
-     - ``build/craterlet/6_final.v``, ``build/craterlet/6_final_lvs.v``
-   * - Database and DEF
-     - ``build/craterlet/6_final.odb``, ``build/craterlet/6_final.def``
-   * - Parasitics
-     - ``build/craterlet/6_final.spef``
+     - ``craterlet.gds``
+     - Copy of ``6_final.gds`` (``flow/gds.py``)
+     - Checksum against the file that sign-off read
+   * - LEF abstract
+     - ``craterlet.lef``
+     - ``write_abstract_lef``
+     - Loads into OpenROAD with the kit's technology LEF, and a board netlist
+       with the chip as its only instance links on it
+   * - Liberty models of the ports, functional mode
+     - ``craterlet_slow_1p08V_125C.lib``, ``craterlet_typ_1p20V_25C.lib``,
+       ``craterlet_fast_1p32V_m40C.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+     - Each loads into OpenROAD with the same pins as the LEF abstract, and
+       the first clock-to-output delay falls from slow to typical to fast
+   * - Netlist for simulation
+     - ``craterlet.v``
+     - Copy of ``6_final.v``
+     - Links on the cells' Liberty and LEF
+   * - Netlist with physical cells, for LVS
+     - ``craterlet_lvs.v``
+     - Copy of ``6_final_lvs.v``
+     - Links on the cells' LEF
+   * - Parasitics at nominal, max and min RC
+     - ``craterlet.spef``, ``craterlet_max.spef``, ``craterlet_min.spef``
+     - Copies of ``6_final.spef``, ``6_final_max.spef``, ``6_final_min.spef``
+     - Each reads onto ``craterlet.v``, and every driven net with a load
+       inside the chip is annotated
    * - Constraints by mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``, ``constraints/bist.sdc``
+     - ``constraints/func.sdc``, ``shift.sdc``, ``bist.sdc``
+     - Copies of the committed files, which sign-off reads
+     - Each reads on ``craterlet.v``
    * - Pad map
-     - ``flow/pad_map.tsv``
+     - ``pad_map.tsv``
+     - ``scripts/views_pad_map.py``
+     - Compared with ``flow/pad_map.tsv`` site by site
 
-Pad ring
---------
+Every warning or error of a reader fails the read-back, except the missing
+Liberty cells of the physical cells when the LVS netlist is linked on LEF
+alone. Drivers without parasitics are allowed only where the driver has no
+load (spare cells, clock-tree dummy loads) or joins a port to its pad cell on
+the bond pad, where there is no wire. ``make views-bad`` gives the read-back a
+truncated LEF, the model as ``write_timing_model`` leaves it, a fast model with
+the slow delays, an SDC that names a missing port, a SPEF that names a missing
+net and a pad map with two pads swapped, and fails unless each is rejected with
+the expected message.
 
-The die is 2,064 by 1,920 um with 16 pad sites of 80 um on each side, counted
-from the west end on the north and south sides and from the south end on the
-east and west sides. The pad map lists every site. The core supply pads
-(``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``) sit near the middle of each side,
-and the I/O supply pads on the west, north and east sides. Sites 15 and 16 of
-the south side are left empty for the process monitor.
+The timing models describe the ports in functional mode (``func.sdc``) with
+propagated clocks: setup and hold of each input against its clock, and the
+delay from each clock to each output in tables from 2 to 30 pF. ``test_mode``,
+``scan_en``, ``scan_in`` and ``scan_out`` carry no arcs, because functional
+mode holds the scan controls by case analysis. Each corner is written in an
+OpenROAD session of its own, because with several corners loaded the fast
+model is written with the slow delays. The slow model reads the max RC
+parasitics, the typical model the nominal ones and the fast model the min RC
+parasitics, which the flow derives from the one nominal extraction by scaling
+every capacitance. The SRAM's fast view is characterized at -55 °C,
+so fast-corner figures of paths through the SRAM are estimates.
+
+``write_timing_model`` relates ``line_clk``, which carries a generated clock,
+to itself, and Liberty readers drop such arcs (STA-1212).
+``scripts/views_liberty.py`` replaces them with one positive-unate arc from
+``sys_clk``, made of the rise tables of the rising-edge arc and the fall tables
+of the falling-edge arc. These tables are taken as written, not characterized
+again. The line bus outputs are also timed from ``sys_clk`` in the models.
+
+The LEF abstract has the die outline, one pin for every port and supply net on
+the 70 by 70 um TopMetal2 bond pad of each of its pads, and obstructions on
+Metal1 to TopMetal2 that follow the layout. The keep-out is blocked on every
+layer.
+
+Pad map
+-------
+
+The die is 1,920 by 1,920 um with 16 pad sites of 80 um on each side. Sites
+are counted from the west end on the north and south sides and from the south
+end on the east and west sides. The core supply pads (``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``) sit near the middle of each side, and the I/O supply pads
+on the west, north and east sides. South sites 14 and 15 are left empty for the
+process monitor, and site 16 takes ``test_mode``, a static test pin.
+
+``scripts/views_pad_map.py`` reads the pad ring from the database. The row of
+each side between its two corner cells is cut into 16 equal sites, each pad
+cell is given the site that holds its centre, and its bond pad is the nearest
+one. The net is the port on the pad's ``pad`` pin, or for a supply pad the net
+of its bond pad. ``make views`` writes the table as ``pad_map.tsv`` and
+``pad_map.rst`` and fails if it differs from ``flow/pad_map.tsv`` at any site.
+The table below was written by the same script from the power-grid database
+(``4_pdn.odb``) of the 1,920 um floorplan, since no pad or bond pad moves after
+the floorplan. Coordinates are bond-pad centres from the die's lower-left
+corner.
+
+=====  ====  ================================  ===================  ===============  ===============  ==============
+Side   Site  Pad cell instance                 Cell                 Bond pad x (um)  Bond pad y (um)  Net
+=====  ====  ================================  ===================  ===============  ===============  ==============
+west   1     g_sys_data[0].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           360.00           sys_b_data[0]
+west   2     g_sys_data[1].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           440.00           sys_b_data[1]
+west   3     g_sys_data[2].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           520.00           sys_b_data[2]
+west   4     g_sys_data[3].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           600.00           sys_b_data[3]
+west   5     g_sys_data[4].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           680.00           sys_b_data[4]
+west   6     g_sys_data[5].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           760.00           sys_b_data[5]
+west   7     g_sys_data[6].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           840.00           sys_b_data[6]
+west   8     g_sys_data[7].u_pad_sys_b_data    sg13g2_IOPadIn       105.00           920.00           sys_b_data[7]
+west   9     u_pad_iovss_west                  sg13g2_IOPadIOVss    105.00           1000.00          IOVSS
+west   10    u_pad_vss_west                    sg13g2_IOPadVss      105.00           1080.00          VSS
+west   11    u_pad_sys_clk                     sg13g2_IOPadIn       105.00           1160.00          sys_clk
+west   12    u_pad_sys_fp                      sg13g2_IOPadIn       105.00           1240.00          sys_fp
+west   13    u_pad_vdd_west                    sg13g2_IOPadVdd      105.00           1320.00          VDD
+west   14    u_pad_iovdd_west                  sg13g2_IOPadIOVdd    105.00           1400.00          IOVDD
+west   15    g_sys_data[0].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1480.00          sys_a_data[0]
+west   16    g_sys_data[1].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1560.00          sys_a_data[1]
+north  1     g_sys_data[2].u_pad_sys_a_data    sg13g2_IOPadIn       360.00           1815.00          sys_a_data[2]
+north  2     g_sys_data[3].u_pad_sys_a_data    sg13g2_IOPadIn       440.00           1815.00          sys_a_data[3]
+north  3     g_sys_data[4].u_pad_sys_a_data    sg13g2_IOPadIn       520.00           1815.00          sys_a_data[4]
+north  4     g_sys_data[5].u_pad_sys_a_data    sg13g2_IOPadIn       600.00           1815.00          sys_a_data[5]
+north  5     g_sys_data[6].u_pad_sys_a_data    sg13g2_IOPadIn       680.00           1815.00          sys_a_data[6]
+north  6     g_sys_data[7].u_pad_sys_a_data    sg13g2_IOPadIn       760.00           1815.00          sys_a_data[7]
+north  7     u_pad_iovdd_north                 sg13g2_IOPadIOVdd    840.00           1815.00          IOVDD
+north  8     u_pad_vdd_north                   sg13g2_IOPadVdd      920.00           1815.00          VDD
+north  9     u_pad_vss_north                   sg13g2_IOPadVss      1000.00          1815.00          VSS
+north  10    u_pad_iovss_north                 sg13g2_IOPadIOVss    1080.00          1815.00          IOVSS
+north  11    g_line_data[0].u_pad_line_a_data  sg13g2_IOPadOut30mA  1160.00          1815.00          line_a_data[0]
+north  12    g_line_data[1].u_pad_line_a_data  sg13g2_IOPadOut30mA  1240.00          1815.00          line_a_data[1]
+north  13    g_line_data[2].u_pad_line_a_data  sg13g2_IOPadOut30mA  1320.00          1815.00          line_a_data[2]
+north  14    g_line_data[3].u_pad_line_a_data  sg13g2_IOPadOut30mA  1400.00          1815.00          line_a_data[3]
+north  15    g_line_data[4].u_pad_line_a_data  sg13g2_IOPadOut30mA  1480.00          1815.00          line_a_data[4]
+north  16    g_line_data[5].u_pad_line_a_data  sg13g2_IOPadOut30mA  1560.00          1815.00          line_a_data[5]
+east   1     u_pad_iovss_east                  sg13g2_IOPadIOVss    1815.00          360.00           IOVSS
+east   2     u_pad_iovdd_east                  sg13g2_IOPadIOVdd    1815.00          440.00           IOVDD
+east   3     g_line_data[0].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          520.00           line_b_data[0]
+east   4     g_line_data[1].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          600.00           line_b_data[1]
+east   5     g_line_data[2].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          680.00           line_b_data[2]
+east   6     g_line_data[3].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          760.00           line_b_data[3]
+east   7     g_line_data[4].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          840.00           line_b_data[4]
+east   8     g_line_data[5].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          920.00           line_b_data[5]
+east   9     u_pad_vss_east                    sg13g2_IOPadVss      1815.00          1000.00          VSS
+east   10    u_pad_vdd_east                    sg13g2_IOPadVdd      1815.00          1080.00          VDD
+east   11    g_line_data[6].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          1160.00          line_b_data[6]
+east   12    g_line_data[7].u_pad_line_b_data  sg13g2_IOPadOut30mA  1815.00          1240.00          line_b_data[7]
+east   13    u_pad_line_fp                     sg13g2_IOPadOut30mA  1815.00          1320.00          line_fp
+east   14    u_pad_line_clk                    sg13g2_IOPadOut30mA  1815.00          1400.00          line_clk
+east   15    g_line_data[7].u_pad_line_a_data  sg13g2_IOPadOut30mA  1815.00          1480.00          line_a_data[7]
+east   16    g_line_data[6].u_pad_line_a_data  sg13g2_IOPadOut30mA  1815.00          1560.00          line_a_data[6]
+south  1     u_pad_rst_n                       sg13g2_IOPadIn       360.00           105.00           rst_n
+south  2     u_pad_scan_en                     sg13g2_IOPadIn       440.00           105.00           scan_en
+south  3     g_scan[0].u_pad_scan_in           sg13g2_IOPadIn       520.00           105.00           scan_in[0]
+south  4     g_scan[1].u_pad_scan_in           sg13g2_IOPadIn       600.00           105.00           scan_in[1]
+south  5     g_scan[0].u_pad_scan_out          sg13g2_IOPadOut30mA  680.00           105.00           scan_out[0]
+south  6     g_scan[1].u_pad_scan_out          sg13g2_IOPadOut30mA  760.00           105.00           scan_out[1]
+south  7     u_pad_vdd_south                   sg13g2_IOPadVdd      840.00           105.00           VDD
+south  8     u_pad_core_clk                    sg13g2_IOPadIn       920.00           105.00           core_clk
+south  9     u_pad_vss_south                   sg13g2_IOPadVss      1000.00          105.00           VSS
+south  10    u_pad_spi_sck                     sg13g2_IOPadIn       1080.00          105.00           spi_sck
+south  11    u_pad_spi_csn                     sg13g2_IOPadIn       1160.00          105.00           spi_csn
+south  12    u_pad_spi_mosi                    sg13g2_IOPadIn       1240.00          105.00           spi_mosi
+south  13    u_pad_spi_miso                    sg13g2_IOPadOut30mA  1320.00          105.00           spi_miso
+south  14    \-                                \-                   \-               \-               \-
+south  15    \-                                \-                   \-               \-               \-
+south  16    u_pad_test_mode                   sg13g2_IOPadIn       1560.00          105.00           test_mode
+=====  ====  ================================  ===================  ===============  ===============  ==============
 
 Process monitor
 ---------------
 
-The monitor goes into the 300 by 300 um square at the south-east corner of the
-core, beside the two empty south pad sites. The square holds no rows, cells,
-signal wires or power straps on any layer, and carries the same density fill
-as the rest of the die, which the merge must replace with the monitor's own
-layout. In the floorplan of the placement run at commit 91edc6e, the square
-spans x from 1,398.72 to 1,698.72 um and y from 366.66 to 666.66 um,
-measured from the die's lower-left corner.
+The monitor is merged after hand-off into the 300 by 300 um square at the
+core's south-east corner, beside the two empty south pad sites. ``make
+merge-base`` reads the square, the sites and the supply rings from the final
+database into ``build/craterlet/merge_base/keepout.json`` and
+``keepout.rst``, and writes the merge base, which is the GDS with the fill
+inside the square removed. The tables below were written from the power-grid
+database of the 1,920 um floorplan. Coordinates are from the die's lower-left
+corner, and a pad site reaches from the outer edge of the bond pads to the
+core side of the pad cells.
+
+=================  ================  ================
+Area               Lower left (um)   Upper right (um)
+=================  ================  ================
+Keep-out           1,254.72, 366.66  1,554.72, 666.66
+Pad site south 14  1,360.00, 70.00   1,440.00, 320.00
+Pad site south 15  1,440.00, 70.00   1,520.00, 320.00
+=================  ================  ================
+
+The square is a placement blockage with routing obstructions on Metal1 to
+Metal5, TopMetal1 and TopMetal2, so it holds no rows, cells, signal wires or
+power straps. The core ring runs past its south and east edges. VSS is the
+inner ring and VDD the outer one, each 5 um wide, on TopMetal2 along the
+south edge and on TopMetal1 along the east edge. The monitor can take its
+supply from either ring anywhere beside the square. A VDD tap crosses the VSS
+ring on the other top metal, which is TopMetal1 under the south ring and
+TopMetal2 over the east ring.
+
+===  =========  ==========  ================  ==================  ==========  ==================
+Net  Layer      Direction   Lower left (um)   Upper right (um)    Width (um)  Gap to square (um)
+===  =========  ==========  ================  ==================  ==========  ==================
+VDD  TopMetal1  vertical    1,566.22, 350.16  1,571.22, 1,570.08  5           11.5
+VDD  TopMetal2  horizontal  348.78, 350.16    1,571.22, 355.16    5           11.5
+VSS  TopMetal1  vertical    1,559.22, 357.16  1,564.22, 1,563.08  5           4.5
+VSS  TopMetal2  horizontal  355.78, 357.16    1,564.22, 362.16    5           4.5
+===  =========  ==========  ================  ==================  ==========  ==================
+
+Fill in the square
+~~~~~~~~~~~~~~~~~~
+
+Only density fill is expected inside the square. The fill is drawn on
+datatype 22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - Drawn by
+   * - Activ
+     - 1/22
+     - ``flow/fill_activ.py``
+   * - GatPoly
+     - 5/22
+     - ``flow/fill_activ.py``
+   * - Metal1
+     - 8/22
+     - Kit filler (``filler.py``, metal pass)
+   * - Metal2
+     - 10/22
+     - Kit filler and ``flow/fill_metal.py``
+   * - Metal3
+     - 30/22
+     - Kit filler and ``flow/fill_metal.py``
+   * - Metal4, Metal5
+     - 50/22, 67/22
+     - Kit filler
+   * - TopMetal1, TopMetal2
+     - 126/22, 134/22
+     - Kit filler (top-metal pass)
+
+``scripts/views_merge_base.py`` lists every shape that overlaps the inside of
+the square by layer, datatype and the cell that holds it (``inside.txt``),
+removes each fill shape that overlaps the square, whole so that no sliver is
+left at the edge, and writes ``craterlet_merge_base.gds``. The die-area and
+seal-ring boundary shapes (189/4 and 39/4) enclose the whole die and are not
+counted. Any other shape inside the square fails the step, and ``make
+merge-base-bad`` shows it failing on a Metal2 drawing shape placed in the
+square.
+
+Note that the filler and decap cells that end the rows at the square's west
+edge draw NWell and pSD past their cell boundary, by up to 0.24 and 0.07 um,
+so these shapes lie inside the square and fail the step while the rows end
+exactly at its edge. The monitor's own NWell and implant spacing must then be
+taken from them, not from the edge of the square.
+
+Merge base DRC
+~~~~~~~~~~~~~~
+
+``make merge-base-drc`` runs the kit's KLayout deck (``run_drc.py`` with its
+default rules, density included, in four parallel parts) on the merge base
+and writes the markers by rule to ``build/craterlet/merge_base/drc.txt``,
+with the number of each that lie within 20 um of the square, and lists the
+density rules and each layer's density apart. It runs even
+when the merge check has failed, so that the shapes it found can be judged
+together with the DRC result, and it fails only when the deck did not finish.
 
 Board
 -----

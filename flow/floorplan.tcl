@@ -217,15 +217,19 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# cut_rows leaves rows under a placement blockage, so trim them by hand
+# cut_rows leaves rows under a placement blockage, so trim them by hand. The
+# rows stop one site short of the keep-out, because cells draw NWell and pSD
+# up to 0.24 um past their outline, and the keep-out must hold nothing but
+# fill. Above it the row grid already leaves 2.4 um.
 lassign $keepout keepout_x1 keepout_y1 keepout_x2 keepout_y2
+set trim_x1 [expr {$keepout_x1 - [to_dbu $site_width]}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2 || [$box xMax] <= $keepout_x1} {
+    if {[$box yMax] <= $keepout_y1 || [$box yMin] >= $keepout_y2 || [$box xMax] <= $trim_x1} {
         continue
     }
     set row_site [$row getSite]
-    set sites [expr {($keepout_x1 - [$box xMin]) / [$row_site getWidth]}]
+    set sites [expr {($trim_x1 - [$box xMin]) / [$row_site getWidth]}]
     set name [$row getName]
     set orient [$row getOrient]
     set origin [$row getOrigin]
@@ -234,7 +238,6 @@ foreach row [$block getRows] {
         odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
     }
 }
-
 
 # reports
 set report [open $report_dir/floorplan.txt w]
