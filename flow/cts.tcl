@@ -22,6 +22,46 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
 # long clock wires get a buffer
 repair_clock_nets -max_wire_length $cts_max_wire
 
+# where a clock's sinks lie close together the tree builder can hang all
+# leaf buffers on the root without branch buffers (the SPI clock's 16 on one
+# root), and the kit's fanout limit of 8 holds on clocks too, so such a
+# buffer's loads are split into groups by position, each behind a buffer of
+# the same size
+set split_index 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] <= $cts_max_fanout} {
+        continue
+    }
+    set loads [lsort -real -index 0 $loads]
+    set groups [expr {([llength $loads] + $cts_max_fanout - 1) / $cts_max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
+        insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+            -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location [list $x $y] \
+            -buffer_name clock_split_$split_index -net_name clock_split_${split_index}_out
+        incr split_index
+    }
+    puts "[$inst getName]: [llength $loads] loads split into $groups groups"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

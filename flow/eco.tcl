@@ -107,6 +107,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# slew and capacitance keep the flow's margins, so that a diode added below
+# does not push a long net over its limit
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -skip_gate_cloning

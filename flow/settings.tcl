@@ -100,6 +100,7 @@ set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_wire 400
+set cts_max_fanout 8
 set macro_clock_port core_clk
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
