@@ -5,8 +5,9 @@ import sys
 import klayout.db as db
 
 # the kit's metal fill steps its squares 1.5 to 2 um apart, which leaves the
-# logic channels between the macro rows under the 25% window density of
-# Metal2 and Metal3; a second pass puts 1 um squares 0.5 um apart into what is left
+# logic channels between the macros, and the logic east of them, under the 25%
+# window density of Metal2 to Metal4; a second pass puts 1 um squares 0.5 um
+# apart into what is left
 SQUARE = 1.0
 PITCH = 1.5
 FROM_METAL = 0.42

@@ -150,7 +150,7 @@ def main():
     dense = work / "dense.gds"
     with open(work / "fill_metal.log", "w") as log:
         result = subprocess.run([sys.executable, str(Path(__file__).parent / "fill_metal.py"), "--in", str(filled),
-                                 "--out", str(dense), "--layer", "10", "--layer", "30", "--outline", "RM_IHPSG13"],
+                                 "--out", str(dense), "--layer", "10", "--layer", "30", "--layer", "50", "--outline", "RM_IHPSG13"],
                                 stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         sys.exit(f"fill_metal.py failed, see {work / 'fill_metal.log'}")

@@ -37,6 +37,8 @@ set core [$block getCoreArea]
 set link_via [$tech findVia TopVia2EWNS]
 set via_pitch [expr {round(1.96 * $dbu)}]
 set via_reach [expr {round(0.95 * $dbu)}]
+set via_cut [expr {round(0.9 * $dbu)}]
+set via_space [expr {round(1.06 * $dbu)}]
 
 proc box_list {box} {
     list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
@@ -48,15 +50,46 @@ proc overlap {a b} {
     list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]
 }
 
+# a cut goes where it keeps the TopVia2 spacing to every via that the grid
+# already has there, since the links overlap the ring where straps cross it
 proc add_vias {swire box} {
+    set taken {}
+    foreach wire [[$swire getNet] getSWires] {
+        foreach shape [$wire getWires] {
+            if {![$shape isVia]} {
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getBlockVia]
+            }
+            if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                lappend taken [box_list $shape]
+            }
+        }
+    }
+
     lassign $box x1 y1 x2 y2
     set columns [expr {($x2 - $x1 - 2 * $::via_reach) / $::via_pitch + 1}]
     set rows [expr {($y2 - $y1 - 2 * $::via_reach) / $::via_pitch + 1}]
     set x0 [expr {($x1 + $x2 - ($columns - 1) * $::via_pitch) / 2}]
     set y0 [expr {($y1 + $y2 - ($rows - 1) * $::via_pitch) / 2}]
+    set keep [expr {$::via_cut / 2 + $::via_space}]
     for {set i 0} {$i < $columns} {incr i} {
         for {set j 0} {$j < $rows} {incr j} {
-            odb::dbSBox_create $swire $::link_via [expr {$x0 + $i * $::via_pitch}] [expr {$y0 + $j * $::via_pitch}] STRIPE
+            set x [expr {$x0 + $i * $::via_pitch}]
+            set y [expr {$y0 + $j * $::via_pitch}]
+            set clear 1
+            foreach other $taken {
+                lassign $other ox1 oy1 ox2 oy2
+                if {$x + $keep > $ox1 && $x - $keep < $ox2 && $y + $keep > $oy1 && $y - $keep < $oy2} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                odb::dbSBox_create $swire $::link_via $x $y STRIPE
+            }
         }
     }
 }
