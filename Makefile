@@ -17,7 +17,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAGE := flow/stage.sh
 COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 
-.PHONY: synth floorplan scan pdn global_place resize scan_stitch detail_place place picture \
+.PHONY: synth floorplan scan pdn global_place resize scan_stitch detail_place place picture slack-compare \
 	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco final gds layout_picture signoff own-checks \
 	flow-checks check-floorplan check-floorplan-bad ci-flow clean-flow
 
@@ -139,6 +139,22 @@ signoff: gds layout_picture
 	signoff run signoff/craterlet.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# the flow's timing of the final database beside sign-off's, worst endpoints first
+SIGNOFF_TIMING := $(SIGNOFF_OUT)/timing
+COMPARE := python3 scripts/slack_compare.py
+
+slack-compare:
+	for mode in func shift; do \
+		COMPARE_MODE=$$mode COMPARE_OUT=$(BUILD_DIR)/reports/slack_$$mode.tsv $(OPENROAD) scripts/slack_compare.tcl \
+			> $(BUILD_DIR)/logs/slack_compare_$$mode.log 2>&1 || exit 1; \
+	done
+	{ $(COMPARE) --flow $(BUILD_DIR)/reports/slack_func.tsv --signoff $(SIGNOFF_TIMING)/func/slow_1p08V_125C/sta.tsv \
+		--side max --title "func, slow_1p08V_125C, setup" && echo && \
+	$(COMPARE) --flow $(BUILD_DIR)/reports/slack_func.tsv --signoff $(SIGNOFF_TIMING)/func/fast_1p32V_m40C/sta.tsv \
+		--side min --title "func, fast_1p32V_m40C, hold" && echo && \
+	$(COMPARE) --flow $(BUILD_DIR)/reports/slack_shift.tsv --signoff $(SIGNOFF_TIMING)/shift/fast_1p32V_m40C/sta.tsv \
+		--side min --title "shift, fast_1p32V_m40C, hold"; } > $(BUILD_DIR)/reports/slack_compare.md
 
 ifneq ($(wildcard scripts/own_checks.mk),)
 include scripts/own_checks.mk
