@@ -108,10 +108,9 @@ cell is given the site that holds its centre, and its bond pad is the nearest
 one. The net is the port on the pad's ``pad`` pin, or for a supply pad the net
 of its bond pad. ``make views`` writes the table as ``pad_map.tsv`` and
 ``pad_map.rst`` and fails if it differs from ``flow/pad_map.tsv`` at any site.
-The table below was written by the same script from the power-grid database
-(``4_pdn.odb``) of the 1,920 um floorplan, since no pad or bond pad moves after
-the floorplan. Coordinates are bond-pad centres from the die's lower-left
-corner.
+The table below was written by ``make views`` from the final database of the
+fifth sign-off run (runs/fifth_signoff.rst). Coordinates are bond-pad centres
+from the die's lower-left corner.
 
 =====  ====  ================================  ===================  ===============  ===============  ==============
 Side   Site  Pad cell instance                 Cell                 Bond pad x (um)  Bond pad y (um)  Net
@@ -190,8 +189,8 @@ core's south-east corner, beside the two empty south pad sites. ``make
 merge-base`` reads the square, the sites and the supply rings from the final
 database into ``build/craterlet/merge_base/keepout.json`` and
 ``keepout.rst``, and writes the merge base, which is the GDS with the fill
-inside the square removed. The tables below were written from the power-grid
-database of the 1,920 um floorplan. Coordinates are from the die's lower-left
+inside the square removed. The tables below were written by ``make
+merge-base`` from the final database of the fifth sign-off run. Coordinates are from the die's lower-left
 corner, and a pad site reaches from the outer edge of the bond pads to the
 core side of the pad cells.
 
@@ -248,8 +247,11 @@ datatype 22:
    * - Metal3
      - 30/22
      - Kit filler and ``flow/fill_metal.py``
-   * - Metal4, Metal5
-     - 50/22, 67/22
+   * - Metal4
+     - 50/22
+     - Kit filler and ``flow/fill_metal.py``
+   * - Metal5
+     - 67/22
      - Kit filler
    * - TopMetal1, TopMetal2
      - 126/22, 134/22
@@ -264,11 +266,10 @@ counted. Any other shape inside the square fails the step, and ``make
 merge-base-bad`` shows it failing on a Metal2 drawing shape placed in the
 square.
 
-Note that the filler and decap cells that end the rows at the square's west
-edge draw NWell and pSD past their cell boundary, by up to 0.24 and 0.07 um,
-so these shapes lie inside the square and fail the step while the rows end
-exactly at its edge. The monitor's own NWell and implant spacing must then be
-taken from them, not from the edge of the square.
+The rows stop one site (0.48 um) short of the square's west edge, because the
+filler and decap cells at a row's end draw NWell and pSD up to 0.24 and
+0.07 um past their outline. On the fifth sign-off run's GDS the step found
+only fill inside the square and removed 27,648 fill shapes.
 
 Merge base DRC
 ~~~~~~~~~~~~~~

@@ -79,5 +79,8 @@ flow reads at run time.
 | `make signoff` | Every stage from the sources, then `signoff run signoff/craterlet.toml --record` and the project's own checks |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets |
 | `make own-checks-bad` | Each own check run on a broken input, which it must fail |
+| `make slack-compare` | The flow's timing of the final database (the ECO's view) beside sign-off's, for the worst endpoints |
+| `make views` | Hand-off views from the final database: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
+| `make merge-base` | The monitor merge base: checks that only fill lies in the keep-out and writes the GDS without it (`make merge-base-drc` runs the kit's deck on it, `make merge-base-bad` shows the check failing) |
 
 Build results go to `build/`, which is never committed.
