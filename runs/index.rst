@@ -79,3 +79,21 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 1 antenna net
      - 348,294
+   * - Trial run on the pad-limited die (fifth_signoff, Trial run)
+     - 4608a1b, RTL of 860be0a
+     - GDS, sign-off complete
+     - +0.070 (signoff, extracted)
+     - 0
+     - +0.115
+     - 0
+     - 17 (6 TV2.a, 10 TV2.b, 1 M4Fil.h); slew and fanout misses
+     - 349,756
+   * - Fifth full sign-off, pad-limited die (fifth_signoff)
+     - c757bf0, RTL of 860be0a
+     - GDS, sign-off complete, SIGNOFF OPEN on the routing tool item
+     - +0.035 (signoff, extracted)
+     - 0
+     - +0.104
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 347,851

@@ -18,32 +18,37 @@ The specification is in `doc/specification.rst`, the ports and registers in
 Figures name the run that made them: `runs/` has a record of each, with the
 commit it was made at, and `runs/signoff.csv` holds the figures that the
 sign-off command compares later runs against. The design is **not signed
-off**. The latest sign-off run is the fourth (runs/fourth_signoff.rst): the
-flow of c8a6ffb, with ECO stages on the routed design, and the RTL of d3aaa4f,
-which is frozen. It ended in SIGNOFF FAIL on one antenna net. The RTL freeze
-and the fixed die, core and keep-out outline are declared in the
-specification (Floorplan, RTL freeze).
+off**: the latest sign-off run, the fifth (runs/fifth_signoff.rst), ran
+`make signoff` from a clean checkout of c757bf0 with an empty build folder and
+ended in SIGNOFF OPEN. Every check passed except one item of the routing
+check, which stays open in signoff/pending as a fault of the command (see
+below), and every own check passed. The RTL is frozen at 860be0a, and the die,
+core and keep-out outline are declared in the specification (Floorplan, RTL
+freeze).
 
 | Target (requirements) | Required | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets | fourth sign-off, bench, c8a6ffb | met |
+| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | fifth sign-off, c757bf0 | met |
 | Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | same | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.187 ns (func and bist, slow) | same | met |
-| Hold, every mode and corner, extracted | no negative slack | +0.123 ns | same | met |
-| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 78.9 ps; bus_clk 0.328 ns of 0.5, core_clk in shift 0.723 ns of 1.2; no capacitance or fanout miss | same | met |
-| LVS of the GDS | clean | 23 of 23 items | same | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.035 ns (func and bist, slow) | same | met |
+| Hold, every mode and corner, extracted | no negative slack | +0.104 ns (shift and func, fast) | same | met |
+| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 91.6 ps; bus_clk 0.202 ns of 0.5, core_clk in shift 0.620 ns of 1.2; no slew, capacitance or fanout miss | same | met |
+| LVS of the GDS | clean | 20 of 20 items | same | met |
 | DRC of the GDS with seal ring and density fill | clean | 0 violations, density included | same | met |
-| Antenna | clean | 1 net at a ratio of 249.94 against 200, left by the shift-mode ECO | same | open (signoff/pending) |
-| Static IR drop per rail | 1.6% at the peak workload's power | 0.52% on VDD, 0.65% on VSS at 56.7 mW | same | met |
+| Antenna | clean | 0 nets | same | met |
+| Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.545% on VDD, 0.511% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
-| Gate-level simulation | every run, random and all-ones starts | 20 of 20 | same | met |
-| Starting utilization | 52%, lower only where the pads need more edge | 44.96% of the core less the keep-out, die pad-limited | `make place`, 91edc6e | met (pad-limited) |
-| Cells | about 31,000 (estimate), at most 62,000 | 10,233 logic cells, 19,149 placed | fourth sign-off | within the ceiling |
-| Spare cells | 2% of instances, every cell within 150 um | 2.01%, farthest 125.2 um | own checks on the fourth sign-off build | met |
-| Decap | 70% of the empty row area | 77.9% | same | met |
-| Scan chains | two, balanced within 5% | 1,257 and 1,258, shift simulation through both with no wrong bit | same | met |
-| Statement and branch coverage | 90% | 96.5% of lines, 95.4% of branches | fourth sign-off | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 83.3% and 80% | same | open (signoff/pending) |
+| Gate-level simulation | every run, random and all-ones starts | 22 of 22 | same | met |
+| BIST and scan on the final netlist | BIST passes on all six macros, scan shifts through every chain | `test=bist` and `test=bist_fault` pass on the final netlist; shift simulation through chains of 1,293 and 1,294 flops with no wrong bit | same, and own checks on its build | met |
+| Die area | at most 3,686,400 um2 (pad ring) | 1,920 x 1,920 um, 3,686,400 um2 | same | met |
+| Starting utilization | 52%, lower only where the pads need more edge | 51.24% of the core less the keep-out (47.97% of the whole core) after global placement, die pad-limited | same, own floorplan check | met (pad-limited) |
+| Cells | planned size corrected to 10,300, at most 20,600 | 10,234 synthesized, 18,904 placed | same | within the ceiling |
+| Spare cells | 2% of instances, every cell within 150 um | 2.24% (405 cells in 45 clusters), farthest 136.7 um | own checks on the fifth sign-off build | met |
+| Decap | 70% of the empty row area | 78.0% | same | met |
+| Keep-out and monitor sites | no cells, routes or straps; two pad sites beside it | empty but for fill; south sites 14 and 15 beside it | same | met |
+| Scan chains | two, balanced within 5% | 1,293 and 1,294 | same | met |
+| Statement and branch coverage | 90% | 96.9% of lines, 95.8% of branches | fifth sign-off | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% | same | met |
 
 ## Checks outside the sign-off command
 
