@@ -168,10 +168,12 @@ Third review: floorplan for the pad-limited die
 Trial synthesis gave far fewer cells than the first estimate, so the floorplan
 was revised to fit the pad ring and reviewed again on its budgets. DR-17 did
 not come from the review. It is listed here because its fix changes how the
-grid is fed. Of the runs that cover these findings, only the bench has been run
-on the changed RTL (all ten runs pass with the frame pulse latency at 1,096
-cycles). The gate-level, mutant and sign-off runs on the changed RTL and the
-new floorplan are still to be made.
+grid is fed. The fifth sign-off run (runs/fifth_signoff.rst) covers them on
+the changed RTL and the new floorplan: bench, gate-level and mutant runs pass,
+setup at the slow corner is +0.035 ns on the worst path (the ingress FIFO's
+read byte to lane B's arrival register), the input ports meet setup and hold,
+the die area is 3,686,400 um2, and the static drop is 0.545% on VDD and
+0.511% on VSS with one source at each supply pad's link.
 
 .. list-table::
    :header-rows: 1

@@ -305,7 +305,7 @@ because the keep-out is the process monitor's area added to the digital core.
 The starting utilization is 52%, or lower only where the pad sites need a
 larger die. The floorplan script stops if the logic and macros at 52%, plus
 the keep-out, need more core than the pad ring leaves. The floorplan stage of
-the closure run gave these figures:
+the fifth sign-off run gave these figures:
 
 .. list-table::
    :header-rows: 1
