@@ -282,6 +282,17 @@ density rules and each layer's density apart. It runs even
 when the merge check has failed, so that the shapes it found can be judged
 together with the DRC result, and it fails only when the deck did not finish.
 
+On the fifth sign-off run's merge base, 36 parts of the deck had finished when
+these notes were written (the ``sg13g2_maximal`` and ``angle`` parts were still
+running after 40 minutes). They mark TV2.a 520 and TV2.b 2124, all but 44 of
+them at the four VDD pads, where the supply links' TopVia2 cuts lie among the
+pad's own cuts; Cnt.b 207 where the north and west IOVDD pads abut their
+neighbours and inside the IOVDD cells; and metal1_pin_Offgrid 4860 and Pad.fR
+797 inside the kit's pad cells. Without the square's fill one 800 um window at
+(800, 400) um falls under the Metal2 and Metal3 density limits (M2Fil.h,
+M3Fil.h), which the square's missing fill explains. The supply links no
+longer place cuts over a VDD pad's rail, which the next build will show.
+
 Board
 -----
 

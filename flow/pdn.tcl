@@ -173,7 +173,19 @@ foreach {master net_name pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} 
         }
         set link_layer [expr {$net_name eq "VSS" && $vertical ? "TopMetal1" : "TopMetal2"}]
         odb::dbSBox_create $swire [$tech findLayer $link_layer] {*}$link STRIPE
-        if {$link_layer ne "TopMetal1"} {
+        # a pad with its own TopMetal2 pin on the core side (the VDD pad) joins
+        # its rail to that pin with TopVia2 cuts of its own under the link, so
+        # the link only overlaps the pin there; another cut would break TV2.a
+        # and TV2.b against the pad's cuts, which sign-off does not read
+        set own_pin 0
+        foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[[$geometry getTechLayer] getName] eq "TopMetal2" && [$geometry yMax] > $far} {
+                    set own_pin 1
+                }
+            }
+        }
+        if {$link_layer ne "TopMetal1" && !$own_pin} {
             add_vias $swire [overlap $link $rail]
         }
         if {$link_layer ne $ring_layer} {

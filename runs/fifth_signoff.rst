@@ -7,7 +7,9 @@ sign-off command (``signoff run signoff/craterlet.toml -j 12 --record``) and
 the project's own checks. Every stage was run by ``make``. The stages took 66
 minutes (synthesis at 08:33, the GDS at 09:39) and sign-off 32 minutes, most of
 it the DRC deck. The verdict was SIGNOFF OPEN, with the routing check's tool
-item as the only open row, and every own check passed.
+item as the only open row, and every own check passed. The kit's DRC deck run
+flat on its GDS afterwards found markers in pad cells that sign-off's DRC does
+not read (What was not checked).
 
 Changes since the fourth run
 ----------------------------
@@ -341,6 +343,25 @@ What was not checked
   mutants survive (verification record, Mutants).
 - The routing check's item on ports above Metal5 stays open with its
   ``tool:`` reason. The own check stands in for it.
-- The kit's DRC deck on the merge base (the GDS without fill in the monitor
-  square) is in the integration notes only where it had finished when this
-  record was written.
+- The kit's DRC deck, run flat on this run's GDS with the monitor square's
+  fill removed (``make merge-base-drc``, 36 of its parts finished), marks
+  what sign-off's DRC does not read, because that check reads no cut inside a
+  pad cell:
+
+  .. code-block:: text
+
+     TV2.a  520   TV2.b  2124   at the four VDD pads (all but 44 of them)
+     Cnt.b  207   north IOVDD pad against the VDD pad (83), west IOVDD pad
+                  against sys_a_data[0] (41), the rest inside IOVDD cells
+     metal1_pin_Offgrid 4860, Pad.fR 797, inside the kit's pad cells
+
+  The TopVia2 markers come from the supply links: at a VDD pad the link put
+  its cuts over the pad's rail, among the pad's own 228 TopVia2 cuts that join
+  its rail to its TopMetal2 pin. The link now only overlaps that pin there
+  (flow/pdn.tcl, the commit after this record), which has not been rebuilt.
+  The Cnt.b markers at the abutments need I/O filler or another order of the
+  supply pads, which abut on the 1,920 um die; the west one was already in
+  the fourth run's GDS. Both stay in signoff/pending under merge_base_drc.
+  Without the square's fill, one 800 um window at (800, 400) is under the
+  Metal2 and Metal3 density limits (M2Fil.h, M3Fil.h), which is expected of
+  the merge base.

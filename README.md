@@ -22,7 +22,13 @@ off**: the latest sign-off run, the fifth (runs/fifth_signoff.rst), ran
 `make signoff` from a clean checkout of c757bf0 with an empty build folder and
 ended in SIGNOFF OPEN. Every check passed except one item of the routing
 check, which stays open in signoff/pending as a fault of the command (see
-below), and every own check passed. The RTL is frozen at 860be0a, and the die,
+below), and every own check passed. After that run the kit's own DRC deck,
+run flat on its GDS by `make merge-base-drc`, found TopVia2 markers at the
+four VDD pads and contact-spacing markers where two pads abut, inside pad
+cells that the sign-off DRC does not read (signoff/pending, row
+merge_base_drc). The GDS is therefore not DRC clean by the kit's deck. The
+TopVia2 cause is mended in the flow but not rebuilt; the pad abutments are
+open. The RTL is frozen at 860be0a, and the die,
 core and keep-out outline are declared in the specification (Floorplan, RTL
 freeze).
 
@@ -34,7 +40,7 @@ freeze).
 | Hold, every mode and corner, extracted | no negative slack | +0.104 ns (shift and func, fast) | same | met |
 | Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 91.6 ps; bus_clk 0.202 ns of 0.5, core_clk in shift 0.620 ns of 1.2; no slew, capacitance or fanout miss | same | met |
 | LVS of the GDS | clean | 20 of 20 items | same | met |
-| DRC of the GDS with seal ring and density fill | clean | 0 violations, density included | same | met |
+| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat: TV2.a 520, TV2.b 2124 at the VDD pad links, Cnt.b 207 at pad abutments | same, and `make merge-base-drc` on its GDS | open (signoff/pending) |
 | Antenna | clean | 0 nets | same | met |
 | Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.545% on VDD, 0.511% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
