@@ -361,7 +361,11 @@ What was not checked
   (flow/pdn.tcl, the commit after this record), which has not been rebuilt.
   The Cnt.b markers at the abutments need I/O filler or another order of the
   supply pads, which abut on the 1,920 um die; the west one was already in
-  the fourth run's GDS. Both stay in signoff/pending under merge_base_drc.
+  the fourth run's GDS. The kit's contact rules, run on pairs of the kit's
+  pad cells side by side, mark the IOVDD cell's own right edge against every
+  pad tried (IOVDD 111, VDD 83, IOVSS, VSS and the input pad 41 each) except
+  the 30 mA output pad, and mark no pad against the IOVDD cell's left edge.
+  The east IOVDD pad, whose right edge meets an output pad, has no marker. Both stay in signoff/pending under merge_base_drc.
   Without the square's fill, one 800 um window at (800, 400) is under the
   Metal2 and Metal3 density limits (M2Fil.h, M3Fil.h), which is expected of
   the merge base.
