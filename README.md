@@ -23,14 +23,14 @@ off**: the latest sign-off run, the fifth (runs/fifth_signoff.rst), ran
 ended in SIGNOFF OPEN. Every check passed except one item of the routing
 check, which stays open in signoff/pending as a fault of the command (see
 below), and every own check passed. After that run the kit's own DRC deck,
-run flat on its GDS by `make merge-base-drc`, found TopVia2 markers at the
+run flat on its GDS with the monitor square's fill removed
+(`make merge-base-drc`), found TopVia2 markers at the
 four VDD pads and contact-spacing markers where two pads abut, inside pad
 cells that the sign-off DRC does not read (signoff/pending, row
 merge_base_drc). The GDS is therefore not DRC clean by the kit's deck. The
 TopVia2 cause is mended in the flow but not rebuilt; the pad abutments are
-open. The RTL is frozen at 860be0a, and the die,
-core and keep-out outline are declared in the specification (Floorplan, RTL
-freeze).
+open. The RTL is frozen at 860be0a, and the die, core and keep-out outline
+are declared in the specification (Floorplan, RTL freeze).
 
 | Target (requirements) | Required | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
