@@ -2,30 +2,18 @@ import argparse
 import sys
 
 
-def signoff_slacks(path, side):
+# worst slack and its startpoint for each endpoint, from the rows that start
+# with prefix and then the side
+def worst_slacks(path, side, prefix, slack, endpoint, startpoint):
     slacks = {}
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] != "slack" or fields[1] != side:
+            if fields[:len(prefix)] != prefix or fields[len(prefix)] != side:
                 continue
-            value = float(fields[4])
-            if fields[5] not in slacks or value < slacks[fields[5]][0]:
-                slacks[fields[5]] = (value, fields[6])
-    if not slacks:
-        sys.exit(f"no {side} slack lines in {path}")
-    return slacks
-
-
-def flow_slacks(path, side):
-    slacks = {}
-    with open(path) as table:
-        for line in table:
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == side:
-                value = float(fields[1])
-                if fields[2] not in slacks or value < slacks[fields[2]][0]:
-                    slacks[fields[2]] = (value, fields[3])
+            value = float(fields[slack])
+            if fields[endpoint] not in slacks or value < slacks[fields[endpoint]][0]:
+                slacks[fields[endpoint]] = (value, fields[startpoint])
     if not slacks:
         sys.exit(f"no {side} slack lines in {path}")
     return slacks
@@ -40,8 +28,10 @@ def main():
     parser.add_argument("--count", type=int, default=5)
     args = parser.parse_args()
 
-    signoff = signoff_slacks(args.signoff, args.side)
-    flow = flow_slacks(args.flow, args.side)
+    # sign-off's rows are: slack, side, check, ..., slack, endpoint, startpoint;
+    # the flow's: side, slack, endpoint, startpoint
+    signoff = worst_slacks(args.signoff, args.side, ["slack"], 4, 5, 6)
+    flow = worst_slacks(args.flow, args.side, [], 1, 2, 3)
     print(args.title)
     print()
     print("| Endpoint | Startpoint | Flow (ns) | Sign-off (ns) |")
