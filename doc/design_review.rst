@@ -242,3 +242,18 @@ the die area is 3,686,400 um2, and the static drop is 0.545% on VDD and
      - A link from each ``VDD`` and ``VSS`` pad to the ring on its own side.
      - The sign-off static-drop check, with one source at each supply pad's
        link
+   * - DR-18
+     - The kit's contact rules mark Cnt.b along the right edge of the
+       ``IOVDD`` pad cell (in the cell's own frame) against every pad cell
+       tried except the 30 mA output pad, and on the 1,920 um die the sites
+       abut with no room for an I/O filler. The kit's deck on the fifth run's
+       merge base marked 207, at the north ``IOVDD`` pad beside ``VDD`` and at
+       the west ``IOVDD`` pad beside ``sys_a_data[0]``.
+     - minor
+     - Each ``IOVDD`` pad has an output pad or a corner on that edge: north
+       ``IOVSS`` and ``IOVDD`` swap to sites 7 and 10 (beside
+       ``line_a_data[0]``), and west ``IOVDD`` moves to site 16 at the corner
+       with ``sys_a_data[1:0]`` on sites 15 and 14. Sides and signal order are
+       unchanged.
+     - The kit's deck on the merge base of the sixth run (``make
+       merge-base-drc``)

@@ -498,6 +498,13 @@ side, the line bus on the east side and the east end of the north side, and
 SPI, clocks, reset and test on the south side. The order is in the pad map of
 the floorplan.
 
+The ``IOVDD`` pad cell breaks the kit's contact spacing (Cnt.b) along the
+right edge of its own frame against every pad cell except the 30 mA output
+pad. The sites abut on this die, so no I/O filler fits between two pads, and
+every ``IOVDD`` pad has an output pad or a corner on that side instead (north
+site 10 beside ``line_a_data[0]``, west site 16 at the north-west corner, east
+site 2 beside ``line_b_data[0]``).
+
 Power
 -----
 

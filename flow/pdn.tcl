@@ -52,9 +52,9 @@ proc overlap {a b} {
 
 # a cut goes where it keeps the TopVia2 spacing to every via that the grid
 # already has there, since the links overlap the ring where straps cross it
-proc add_vias {swire box} {
+proc grid_vias {net} {
     set taken {}
-    foreach wire [[$swire getNet] getSWires] {
+    foreach wire [$net getSWires] {
         foreach shape [$wire getWires] {
             if {![$shape isVia]} {
                 continue
@@ -68,7 +68,12 @@ proc add_vias {swire box} {
             }
         }
     }
+    return $taken
+}
 
+proc add_vias {swire box} {
+    set taken $::taken_vias
+    set added {}
     lassign $box x1 y1 x2 y2
     set columns [expr {($x2 - $x1 - 2 * $::via_reach) / $::via_pitch + 1}]
     set rows [expr {($y2 - $y1 - 2 * $::via_reach) / $::via_pitch + 1}]
@@ -88,16 +93,19 @@ proc add_vias {swire box} {
                 }
             }
             if {$clear} {
-                odb::dbSBox_create $swire $::link_via $x $y STRIPE
+                set cut [odb::dbSBox_create $swire $::link_via $x $y STRIPE]
+                lappend added [box_list $cut]
             }
         }
     }
+    lappend ::taken_vias {*}$added
 }
 
 set report [open $report_dir/supply_links.tsv w]
 puts $report "pad\tnet\tside\tlayer\tx_um\ty_um"
 foreach {master net_name pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} {
     set net [$block findNet $net_name]
+    set taken_vias [grid_vias $net]
     set swire [odb::dbSWire_create $net ROUTED]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} {
@@ -120,11 +128,15 @@ foreach {master net_name pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} 
         # whose core side is its top edge
         set height [[$inst getMaster] getHeight]
         set near -1
+        set pin_tops {}
         foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
             foreach geometry [$mpin getGeometry] {
-                if {[[$geometry getTechLayer] getName] eq "TopMetal1" && [$geometry yMax] > $near} {
+                set layer [[$geometry getTechLayer] getName]
+                if {$layer eq "TopMetal1" && [$geometry yMax] > $near} {
                     set near [$geometry yMax]
                     set far [$geometry yMin]
+                } elseif {$layer eq "TopMetal2"} {
+                    lappend pin_tops [$geometry yMax]
                 }
             }
         }
@@ -178,11 +190,9 @@ foreach {master net_name pin} {sg13g2_IOPadVdd VDD vdd sg13g2_IOPadVss VSS vss} 
         # the link only overlaps the pin there; another cut would break TV2.a
         # and TV2.b against the pad's cuts, which sign-off does not read
         set own_pin 0
-        foreach mpin [[[$inst findITerm $pin] getMTerm] getMPins] {
-            foreach geometry [$mpin getGeometry] {
-                if {[[$geometry getTechLayer] getName] eq "TopMetal2" && [$geometry yMax] > $far} {
-                    set own_pin 1
-                }
+        foreach top $pin_tops {
+            if {$top > $far} {
+                set own_pin 1
             }
         }
         if {$link_layer ne "TopMetal1" && !$own_pin} {
