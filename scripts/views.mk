@@ -40,11 +40,15 @@ views:
 	for mode in $(VIEWS_MODES); do cp constraints/$$mode.sdc $(VIEWS_DIR)/constraints/$$mode.sdc || exit 1; done
 	VIEWS_ODB=$(VIEWS_FINAL).odb VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) scripts/views_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1
 
+# the port models leave out the board driver, since write_timing_model
+# would add its delay to every input arc and the chip's user adds it again
+	grep -v "^set_driving_cell" constraints/func.sdc > $(VIEWS_DIR)/raw/func_model.sdc
+
 # each corner in a session of its own, because with several corners loaded
 # the fast model is written with the slow delays
 	status=0; pids=""; \
 	$(foreach corner,$(VIEWS_CORNERS),VIEWS_CORNER=$(corner) VIEWS_DIR=$(VIEWS_DIR)/raw VIEWS_ODB=$(VIEWS_FINAL).odb \
-		VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$(VIEWS_SPEF_$(corner)) $(VIEWS_OPENROAD) scripts/views_timing.tcl \
+		VIEWS_SDC=$(VIEWS_DIR)/raw/func_model.sdc VIEWS_SPEF=$(VIEWS_SPEF_$(corner)) $(VIEWS_OPENROAD) scripts/views_timing.tcl \
 		> $(VIEWS_DIR)/logs/timing_$(corner).log 2>&1 & pids="$$pids $$!"; ) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	test $$status -eq 0 || { echo "FAIL views: a timing model run failed, see $(VIEWS_DIR)/logs"; exit 1; }
@@ -77,7 +81,7 @@ done
 @$(PYTHON) scripts/views_manifest.py --out $(VIEWS_DIR)/manifest.tsv \
 	--entry "gds|$(TOP).gds|$(VIEWS_FINAL).gds|flow/gds.py, copied" \
 	--entry "lef|$(TOP).lef|$(VIEWS_FINAL).odb|write_abstract_lef (scripts/views_abstract.tcl)" \
-	$(foreach corner,$(VIEWS_CORNERS),--entry "liberty $(corner)|$(TOP)_$(corner).lib|$(VIEWS_FINAL).odb $(VIEWS_SPEF_$(corner)) constraints/func.sdc|write_timing_model (scripts/views_timing.tcl, scripts/views_liberty.py)") \
+	$(foreach corner,$(VIEWS_CORNERS),--entry "liberty $(corner)|$(TOP)_$(corner).lib|$(VIEWS_FINAL).odb $(VIEWS_SPEF_$(corner)) constraints/func.sdc without set_driving_cell|write_timing_model (scripts/views_timing.tcl, scripts/views_liberty.py)") \
 	--entry "netlist|$(TOP).v|$(VIEWS_FINAL).v|flow/final.tcl, copied" \
 	--entry "lvs netlist|$(TOP)_lvs.v|$(VIEWS_FINAL)_lvs.v|flow/final.tcl, copied" \
 	--entry "spef nominal RC|$(TOP).spef|$(VIEWS_FINAL).spef|flow/final.tcl, copied" \
