@@ -48,7 +48,8 @@
       "+test=chip_reset",
       "+test=moved_fp",
       "+test=reset_fp",
-      "+test=bist_fault +sram_fault=u_tsi_a.u_ram0,u_tsi_a.u_ram1,u_tsi_b.u_ram0,u_tsi_b.u_ram1,u_cm_bank0,u_cm_bank1"
+      "+test=bist_fault +sram_fault=u_tsi_a.u_ram0,u_tsi_a.u_ram1,u_tsi_b.u_ram0,u_tsi_b.u_ram1,u_cm_bank0,u_cm_bank1",
+      "+test=ingress_overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,6 +76,22 @@ release, and prints ``FIGURE fp_latency_cycles``.
        map is then committed and checked. The run's ``+sram_fault`` names the
        macros, and the model counts BIST sessions of more than 100 clocks, so
        the same run works on RTL and netlists.
+   * - ``test=ingress_overflow``
+     - ``core_clk`` held low three times, for 400, 401 and 402 bus cycles from
+       row 2 of a line frame, while both lanes carry the full map, so the
+       ingress FIFO fills and drops byte pairs. Three lengths are used so that
+       the overflow flag is likely to be left high after one of them, where a
+       counter of levels instead of changes would keep counting. Before each stop
+       ``INGRESS_OVERFLOWS`` and ``EGRESS_UNDERRUNS`` must read zero, and after
+       it ``INGRESS_OVERFLOWS`` must be non-zero and ``REALIGNS`` must have
+       stepped by one. The line bus is not checked from the stop until 1,280
+       cycles after the restart, because the interface does not define it
+       before the realignment. After that it must carry zeros with ``line_fp``
+       low and ``LINE_ALIGNED`` low until the frame of the next ``sys_fp``,
+       which must match the model byte for byte, as must the frame after it.
+       ``EGRESS_UNDERRUNS`` is printed but not checked, and both counters are
+       cleared after each stop. With ``+stop_cycles=10`` no byte is dropped
+       and the run fails on both counters.
 
 The runs pass from random flip-flop and SRAM contents as well as from zeros,
 which sign-off also repeats on the netlists. The bench pulses ``spi_csn``
@@ -99,8 +115,8 @@ read data at 1 during one BIST, so that ``test=bist_fault`` can show each
 collar's compare.
 
 Four of the 30 drawn mutants survive the bench (run of ``signoff --only
-mutants`` on the RTL of 860be0a with ``test=bist_fault``: 26 of 30 caught,
-and 17 of 20 in the control draw):
+mutants`` on the RTL of 860be0a with ``test=ingress_overflow``: 26 of 30
+caught, and 18 of 20 in the control draw):
 
 .. list-table::
    :header-rows: 1
@@ -110,14 +126,13 @@ and 17 of 20 in the control draw):
      - Why no run catches it
    * - Stage 1 of bit 2, and the output of bit 1, of the ingress FIFO's
        read-pointer synchronizer, stuck
-     - The ingress FIFO never fills while ``core_clk`` runs within its
-       specified frequency, so the write side never compares against a
-       pointer that is near full. A run with ``core_clk`` held was tried. It
-       fills the FIFO, but the outcome on the line bus until the next
-       realignment, and the count in ``INGRESS_OVERFLOWS``, are not defined
-       exactly enough to check (the counter undercounts whenever the core is
-       slower than the bus), and with ``core_clk`` at 14 ns or 25 ns the
-       row-buffer assertion in ``tsi_lane`` fires.
+     - The ingress FIFO fills only while ``core_clk`` is stopped or slow, and
+       then a wrong bit moves the point at which the write side drops bytes
+       by at most seven entries. ``test=ingress_overflow`` fills the FIFO, but
+       what changes is only the line bus before the realignment and the
+       exact count in ``INGRESS_OVERFLOWS``, and the interface defines
+       neither. With ``core_clk`` at 14 ns or 25 ns the row-buffer assertion
+       in ``tsi_lane`` fires.
    * - ``fp_q`` in ``bus_in`` without reset
      - The ingress FIFO reads full until two ``sys_clk`` edges after this
        register leaves reset, so no pulse it holds is taken

@@ -130,6 +130,7 @@ module craterlet_tb;
     real     core_ppm = 0.0;
     int      core_phase_ps = 0;
     int      boundary_plusarg = 'h380;
+    int      stop_cycles = 400;
 
     // results
     int    errors = 0;
@@ -318,12 +319,15 @@ module craterlet_tb;
         return longint'($floor((when / SYS_HALF + 1.0) / 2.0));
     endfunction
 
+    // core_held stops core_clk low and keeps its phase for the restart
+    bit core_held = 0;
+
     initial begin
         #1;
         #(core_phase_ps / 1000.0);
         forever begin
             #(core_period / 2.0);
-            core_clk = ~core_clk;
+            if (core_clk || !core_held) core_clk = ~core_clk;
         end
     end
 
@@ -343,6 +347,7 @@ module craterlet_tb;
 
     // recovery after a disturbance
     bit     tolerant = 1;
+    bit     unchecked = 0;
     longint recovery_after = 0;
     int     required_frame = -1;
     longint quiet_from = 0;
@@ -530,6 +535,16 @@ module craterlet_tb;
         seen[0] = a;
         seen[1] = b;
         quiet = quiet_from > 0 && cycle >= quiet_from && (quiet_until == 0 || cycle < quiet_until);
+
+        // the interface leaves the line bus undefined from an overflow to its realignment
+        if (unchecked) begin
+            if (in_frame) begin
+                in_frame = 0;
+                frame_cut = 1;
+                cut_frames++;
+            end
+            return;
+        end
 
         if (in_frame) begin
             frame_position++;
@@ -1628,6 +1643,55 @@ module craterlet_tb;
         wait_line_frames(1);
     endtask
 
+    // core_clk held low in mid-frame until the ingress FIFO has dropped bytes
+    task automatic core_stop(input int length);
+        longint restart;
+        logic [15:0] count;
+        wait_line_frames(1);
+        reg_check(INGRESS_OVERFLOWS, 16'hFFFF, 16'h0000, "ingress overflows before the stop");
+        reg_check(EGRESS_UNDERRUNS, 16'hFFFF, 16'h0000, "egress underruns before the stop");
+        reg_check(REALIGNS, 16'hFFFF, 16'(realigns_expected), "realignments before the stop");
+
+        wait_line_frames(1);
+        wait_until(edge_time(frame_start + 2 * COLUMNS + 100) + 1.0);
+        disturb_begin();
+        unchecked = 1;
+        core_held = 1;
+        note($sformatf("core_clk held low for %0d bus cycles", length));
+        wait_cycles(length);
+        core_held = 0;
+        restart = bus_cycle;
+
+        // the line side finds the gap within a row of the restart and realigns
+        wait_cycles(COLUMNS + 200);
+        unchecked = 0;
+        quiet_from = bus_cycle;
+        quiet_until = next_pulse_after(bus_cycle) + LATENCY;
+        disturb_end(bus_cycle);
+        reg_check(STATUS, LINE_ALIGNED | DATAPATH_RESET, 16'h0000, "status after the realignment");
+        reg_read(INGRESS_OVERFLOWS, count);
+        if (count == 0) fail("INGRESS_OVERFLOWS still zero after the ingress FIFO overflowed");
+        else note($sformatf("INGRESS_OVERFLOWS reads %0d after the stop", count));
+        realigns_expected++;
+        reg_check(REALIGNS, 16'hFFFF, 16'(realigns_expected), "realignment after the overflow");
+        reg_read(EGRESS_UNDERRUNS, count);
+        note($sformatf("EGRESS_UNDERRUNS reads %0d after the stop (not checked)", count));
+        reg_write(INGRESS_OVERFLOWS, 16'h0000);
+        reg_write(EGRESS_UNDERRUNS, 16'h0000);
+        if (bus_cycle >= quiet_until) fail("bench: register checks ran into the first line frame");
+
+        wait_recovered($sformatf("the overflow, %0d cycles from the restart", bus_cycle - restart));
+        wait_line_frames(1);
+        reg_check(STATUS, LINE_ALIGNED | DATAPATH_RESET, LINE_ALIGNED, "aligned after the overflow");
+    endtask
+
+    // three lengths, so that at least one leaves the overflow flag at each level
+    task automatic run_ingress_overflow();
+        power_up();
+        bring_up(MAP_FULL, 8'h96, 12'h100);
+        for (int k = 0; k < 3; k++) core_stop(stop_cycles + k);
+    endtask
+
     // distance to the nearest sys_clk edge, or to the nearest rising one
     function automatic realtime sys_edge_distance(input realtime when, input bit rising_only);
         realtime grid;
@@ -1843,6 +1907,7 @@ module craterlet_tb;
         void'($value$plusargs("core_ppm=%f", core_ppm));
         void'($value$plusargs("core_phase_ps=%d", core_phase_ps));
         void'($value$plusargs("boundary=%h", boundary_plusarg));
+        void'($value$plusargs("stop_cycles=%d", stop_cycles));
         core_period = core_period * (1.0 + core_ppm * 1.0e-6);
         note($sformatf("run %s, core period %0.4f ns, %0.0f ppm, phase %0d ps", test_name, core_period,
                        core_ppm, core_phase_ps));
@@ -1859,6 +1924,7 @@ module craterlet_tb;
             "moved_fp": run_moved_fp();
             "reset_fp": run_reset_fp();
             "bist_fault": run_bist_fault();
+            "ingress_overflow": run_ingress_overflow();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         final_checks();
