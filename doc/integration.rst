@@ -78,7 +78,10 @@ model is written with the slow delays. The slow model reads the max RC
 parasitics, the typical model the nominal ones and the fast model the min RC
 parasitics, which the flow derives from the one nominal extraction by scaling
 every capacitance. The SRAM's fast view is characterized at -55 °C,
-so fast-corner figures of paths through the SRAM are estimates.
+so fast-corner figures of paths through the SRAM are estimates. The models are
+written without the SDC's board driving cell, because ``write_timing_model``
+would add that driver's delay to every arc, and the board's own driver is
+added again where the models are used.
 
 ``write_timing_model`` relates ``line_clk``, which carries a generated clock,
 to itself, and Liberty readers drop such arcs (STA-1212).
