@@ -112,7 +112,7 @@ one. The net is the port on the pad's ``pad`` pin, or for a supply pad the net
 of its bond pad. ``make views`` writes the table as ``pad_map.tsv`` and
 ``pad_map.rst`` and fails if it differs from ``flow/pad_map.tsv`` at any site.
 The table below was written by ``make views`` from the final database of the
-fifth sign-off run (runs/fifth_signoff.rst). Coordinates are bond-pad centres
+sixth sign-off run (runs/sixth_signoff.rst). Coordinates are bond-pad centres
 from the die's lower-left corner.
 
 =====  ====  ================================  ===================  ===============  ===============  ==============
@@ -131,19 +131,19 @@ west   10    u_pad_vss_west                    sg13g2_IOPadVss      105.00      
 west   11    u_pad_sys_clk                     sg13g2_IOPadIn       105.00           1160.00          sys_clk
 west   12    u_pad_sys_fp                      sg13g2_IOPadIn       105.00           1240.00          sys_fp
 west   13    u_pad_vdd_west                    sg13g2_IOPadVdd      105.00           1320.00          VDD
-west   14    u_pad_iovdd_west                  sg13g2_IOPadIOVdd    105.00           1400.00          IOVDD
-west   15    g_sys_data[0].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1480.00          sys_a_data[0]
-west   16    g_sys_data[1].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1560.00          sys_a_data[1]
+west   14    g_sys_data[0].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1400.00          sys_a_data[0]
+west   15    g_sys_data[1].u_pad_sys_a_data    sg13g2_IOPadIn       105.00           1480.00          sys_a_data[1]
+west   16    u_pad_iovdd_west                  sg13g2_IOPadIOVdd    105.00           1560.00          IOVDD
 north  1     g_sys_data[2].u_pad_sys_a_data    sg13g2_IOPadIn       360.00           1815.00          sys_a_data[2]
 north  2     g_sys_data[3].u_pad_sys_a_data    sg13g2_IOPadIn       440.00           1815.00          sys_a_data[3]
 north  3     g_sys_data[4].u_pad_sys_a_data    sg13g2_IOPadIn       520.00           1815.00          sys_a_data[4]
 north  4     g_sys_data[5].u_pad_sys_a_data    sg13g2_IOPadIn       600.00           1815.00          sys_a_data[5]
 north  5     g_sys_data[6].u_pad_sys_a_data    sg13g2_IOPadIn       680.00           1815.00          sys_a_data[6]
 north  6     g_sys_data[7].u_pad_sys_a_data    sg13g2_IOPadIn       760.00           1815.00          sys_a_data[7]
-north  7     u_pad_iovdd_north                 sg13g2_IOPadIOVdd    840.00           1815.00          IOVDD
+north  7     u_pad_iovss_north                 sg13g2_IOPadIOVss    840.00           1815.00          IOVSS
 north  8     u_pad_vdd_north                   sg13g2_IOPadVdd      920.00           1815.00          VDD
 north  9     u_pad_vss_north                   sg13g2_IOPadVss      1000.00          1815.00          VSS
-north  10    u_pad_iovss_north                 sg13g2_IOPadIOVss    1080.00          1815.00          IOVSS
+north  10    u_pad_iovdd_north                 sg13g2_IOPadIOVdd    1080.00          1815.00          IOVDD
 north  11    g_line_data[0].u_pad_line_a_data  sg13g2_IOPadOut30mA  1160.00          1815.00          line_a_data[0]
 north  12    g_line_data[1].u_pad_line_a_data  sg13g2_IOPadOut30mA  1240.00          1815.00          line_a_data[1]
 north  13    g_line_data[2].u_pad_line_a_data  sg13g2_IOPadOut30mA  1320.00          1815.00          line_a_data[2]
@@ -193,7 +193,7 @@ merge-base`` reads the square, the sites and the supply rings from the final
 database into ``build/craterlet/merge_base/keepout.json`` and
 ``keepout.rst``, and writes the merge base, which is the GDS with the fill
 inside the square removed. The tables below were written by ``make
-merge-base`` from the final database of the fifth sign-off run. Coordinates are from the die's lower-left
+merge-base`` from the final database of the sixth sign-off run. Coordinates are from the die's lower-left
 corner, and a pad site reaches from the outer edge of the bond pads to the
 core side of the pad cells.
 
@@ -271,8 +271,8 @@ square.
 
 The rows stop one site (0.48 um) short of the square's west edge, because the
 filler and decap cells at a row's end draw NWell and pSD up to 0.24 and
-0.07 um past their outline. On the fifth sign-off run's GDS the step found
-only fill inside the square and removed 27,648 fill shapes.
+0.07 um past their outline. On the sixth sign-off run's GDS the step found
+only fill inside the square and removed 27,670 fill shapes.
 
 Merge base DRC
 ~~~~~~~~~~~~~~
@@ -285,16 +285,33 @@ density rules and each layer's density apart. It runs even
 when the merge check has failed, so that the shapes it found can be judged
 together with the DRC result, and it fails only when the deck did not finish.
 
-On the fifth sign-off run's merge base, 36 parts of the deck had finished when
-these notes were written (the ``sg13g2_maximal`` and ``angle`` parts were still
-running after 40 minutes). They mark TV2.a 520 and TV2.b 2124, all but 44 of
-them at the four VDD pads, where the supply links' TopVia2 cuts lie among the
-pad's own cuts; Cnt.b 207 where the north and west IOVDD pads abut their
-neighbours and inside the IOVDD cells; and metal1_pin_Offgrid 4860 and Pad.fR
-797 inside the kit's pad cells. Without the square's fill one 800 um window at
-(800, 400) um falls under the Metal2 and Metal3 density limits (M2Fil.h,
-M3Fil.h), which the square's missing fill explains. The supply links no
-longer place cuts over a VDD pad's rail, which the next build will show.
+On the sixth sign-off run's merge base every part of the deck but
+``sg13g2_maximal`` finished, and that part, which holds the rules outside the
+deck's tables and runs in one thread, had not finished when these notes were
+written. The finished parts mark only the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Markers
+     - Where
+   * - metal1_pin_Offgrid
+     - 4,860
+     - Inside the kit's cells: 768 in each SRAM macro and 252 in the 30 mA
+       output pads
+   * - Pad.fR (Metal2 to TopMetal2)
+     - 797
+     - Inside the kit's pad cells, where each bond pad meets its I/O cell
+   * - M2Fil.h, M3Fil.h
+     - 1 each
+     - The 800 um window from (800, 400) to (1,600, 1,200) um, which holds
+       most of the square: Metal2 22.9% and Metal3 23.9% against 25%
+
+The density window passes with the square's fill in place, so the monitor's
+own Metal2 and Metal3, or fill added with it, must bring that window back to
+25%. The supply links and the pad order no longer give TopVia2 or contact
+markers at the pads.
 
 Board
 -----

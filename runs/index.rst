@@ -97,3 +97,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 347,851
+   * - Sixth full sign-off, pad order and supply links (sixth_signoff)
+     - 20eefdb, RTL of 860be0a
+     - GDS, sign-off complete, SIGNOFF OPEN on the routing tool item
+     - +0.135 (signoff, extracted)
+     - 0
+     - +0.106
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 348,062

@@ -1,17 +1,17 @@
 name,figure,value
 craterlet,bench_fp_latency_cycles,1096
 craterlet,bench_throughput_permille,1000
-craterlet,cell_area_um2,347851
+craterlet,cell_area_um2,348062
 craterlet,core_area_um2,1.41177e+06
 craterlet,die_area_um2,3.6864e+06
-craterlet,excepted_endpoints,1344
+craterlet,excepted_endpoints,1328
 craterlet,exceptions,13
 craterlet,fp_latency_spread_cycles,0
-craterlet,hold_slack_ns,0.103914
+craterlet,hold_slack_ns,0.106136
 craterlet,max_delays_ns,7.5188
 craterlet,period_ns,7.5188
-craterlet,power_mw,57.5335
-craterlet,setup_slack_ns,0.035348
+craterlet,power_mw,57.5361
+craterlet,setup_slack_ns,0.135316
 craterlet,synth_cells,10234
-craterlet,timed_endpoints,20011
-craterlet,wire_length_um,1.02481e+06
+craterlet,timed_endpoints,20003
+craterlet,wire_length_um,1.01643e+06

@@ -18,42 +18,40 @@ The specification is in `doc/specification.rst`, the ports and registers in
 Figures name the run that made them: `runs/` has a record of each, with the
 commit it was made at, and `runs/signoff.csv` holds the figures that the
 sign-off command compares later runs against. The design is **not signed
-off**: the latest sign-off run, the fifth (runs/fifth_signoff.rst), ran
-`make signoff` from a clean checkout of c757bf0 with an empty build folder and
+off**: the latest sign-off run, the sixth (runs/sixth_signoff.rst), ran
+`make signoff` from a clean checkout of 20eefdb with an empty build folder and
 ended in SIGNOFF OPEN. Every check passed except one item of the routing
 check, which stays open in signoff/pending as a fault of the command (see
-below), and every own check passed. After that run the kit's own DRC deck,
-run flat on its GDS with the monitor square's fill removed
-(`make merge-base-drc`), found TopVia2 markers at the
-four VDD pads and contact-spacing markers where two pads abut, inside pad
-cells that the sign-off DRC does not read (signoff/pending, row
-merge_base_drc). The GDS is therefore not DRC clean by the kit's deck. The
-TopVia2 cause is mended in the flow but not rebuilt; the pad abutments are
-open. The RTL is frozen at 860be0a, and the die, core and keep-out outline
-are declared in the specification (Floorplan, RTL freeze).
+below), and every own check passed. The kit's own DRC deck, run flat on its
+GDS with the monitor square's fill removed (`make merge-base-drc`), marked
+nothing outside the kit's own cells except one density window that the
+emptied square leaves under its limit, but its `sg13g2_maximal` part had not
+finished (signoff/pending, row merge_base_drc). The RTL is frozen at 860be0a,
+and the die, core and keep-out outline are declared in the specification
+(Floorplan, RTL freeze).
 
 | Target (requirements) | Required | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | fifth sign-off, c757bf0 | met |
+| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | sixth sign-off, 20eefdb | met |
 | Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | same | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.035 ns (func and bist, slow) | same | met |
-| Hold, every mode and corner, extracted | no negative slack | +0.104 ns (shift and func, fast) | same | met |
-| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 91.6 ps; bus_clk 0.202 ns of 0.5, core_clk in shift 0.620 ns of 1.2; no slew, capacitance or fanout miss | same | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.135 ns (func and bist, slow) | same | met |
+| Hold, every mode and corner, extracted | no negative slack | +0.106 ns (shift and func, fast) | same | met |
+| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | same | met |
 | LVS of the GDS | clean | 20 of 20 items | same | met |
-| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat: TV2.a 520, TV2.b 2124 at the VDD pad links, Cnt.b 207 at pad abutments | same, and `make merge-base-drc` on its GDS | open (signoff/pending) |
+| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square, its `sg13g2_maximal` part unfinished | same, and `make merge-base-drc` on its GDS | met by sign-off; the kit's deck open (signoff/pending) |
 | Antenna | clean | 0 nets | same | met |
-| Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.545% on VDD, 0.511% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
+| Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.506% on VDD, 0.614% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
 | Gate-level simulation | every run, random and all-ones starts | 22 of 22 | same | met |
 | BIST and scan on the final netlist | BIST passes on all six macros, scan shifts through every chain | `test=bist` and `test=bist_fault` pass on the final netlist; shift simulation through chains of 1,293 and 1,294 flops with no wrong bit | same, and own checks on its build | met |
 | Die area | at most 3,686,400 um2 (pad ring) | 1,920 x 1,920 um, 3,686,400 um2 | same | met |
 | Starting utilization | 52%, lower only where the pads need more edge | 51.24% of the core less the keep-out (47.97% of the whole core) after global placement, die pad-limited | same, own floorplan check | met (pad-limited) |
-| Cells | planned size corrected to 10,300, at most 20,600 | 10,234 synthesized, 18,904 placed | same | within the ceiling |
-| Spare cells | 2% of instances, every cell within 150 um | 2.24% (405 cells in 45 clusters), farthest 136.7 um | own checks on the fifth sign-off build | met |
+| Cells | planned size corrected to 10,300, at most 20,600 | 10,234 synthesized, 18,906 placed | same | within the ceiling |
+| Spare cells | 2% of instances, every cell within 150 um | 2.23% (405 cells in 45 clusters), farthest 139.3 um | own checks on the sixth sign-off build | met |
 | Decap | 70% of the empty row area | 78.0% | same | met |
 | Keep-out and monitor sites | no cells, routes or straps; two pad sites beside it | empty but for fill; south sites 14 and 15 beside it | same | met |
 | Scan chains | two, balanced within 5% | 1,293 and 1,294 | same | met |
-| Statement and branch coverage | 90% | 96.9% of lines, 95.8% of branches | fifth sign-off | met |
+| Statement and branch coverage | 90% | 96.9% of lines, 95.8% of branches | sixth sign-off | met |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 85% | same | met |
 
 ## Checks outside the sign-off command
