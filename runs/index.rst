@@ -106,3 +106,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 348,062
+   * - Release 1.0 (release_1_0)
+     - f6ba9c1, RTL of 860be0a
+     - GDS, sign-off complete, SIGNOFF OPEN on the routing tool item, views
+     - +0.135 (signoff, extracted)
+     - 0
+     - +0.106
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 348,062
