@@ -285,10 +285,10 @@ density rules and each layer's density apart. It runs even
 when the merge check has failed, so that the shapes it found can be judged
 together with the DRC result, and it fails only when the deck did not finish.
 
-On the sixth sign-off run's merge base every part of the deck but
-``sg13g2_maximal`` finished, and that part, which holds the rules outside the
-deck's tables and runs in one thread, had not finished when these notes were
-written. The finished parts mark only the following.
+On the sixth sign-off run's merge base every part of the deck finished, the
+last being ``sg13g2_maximal``, which holds the rules outside the deck's
+tables, runs in one thread and took 9,844 s. The deck marks only the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +300,17 @@ written. The finished parts mark only the following.
      - 4,860
      - Inside the kit's cells: 768 in each SRAM macro and 252 in the 30 mA
        output pads
-   * - Pad.fR (Metal2 to TopMetal2)
+   * - Pad.fR (Metal2 to TopMetal2), recommended
      - 797
      - Inside the kit's pad cells, where each bond pad meets its I/O cell
+   * - Pad.kR, recommended
+     - 576
+     - The TopVia2 cuts under the pad opening in the kit's bond pad cell,
+       once for each of its four orientations
+   * - Pad.d1R, recommended
+     - 4
+     - The kit's bond pad cell against the Activ of the I/O cell that it
+       abuts, once for each orientation
    * - M2Fil.h, M3Fil.h
      - 1 each
      - The 800 um window from (800, 400) to (1,600, 1,200) um, which holds

@@ -122,11 +122,11 @@ What failed or was not checked
 - The routing check's item on ports above Metal5 stays open with its
   ``tool:`` reason, and the own check stands in for it.
 - ``make merge-base-drc`` was not run again on this GDS, since it is the
-  sixth run's layout. On the sixth run's merge base the deck's
-  ``sg13g2_maximal`` part had still not finished after 2.5 hours, so the
-  merge base is not known to be clean by the kit's deck (signoff/pending,
-  merge_base_drc). Every other part marks only the kit's own cells and one
-  density window at the emptied square (sixth run's record).
+  sixth run's layout. On the sixth run's merge base the kit's deck finished
+  every part (the last, ``sg13g2_maximal``, after 9,844 s) and marks only the
+  kit's own cells (metal1_pin_Offgrid 4,860, Pad.fR 797, Pad.kR 576, Pad.d1R
+  4) and one density window that the emptied square leaves short (sixth run's
+  record, Merge base DRC).
 - The two read-pointer synchronizer mutants of the ingress FIFO survive
   ``test=ingress_overflow``, because the interface defines neither the line
   bus before the realignment nor an exact overflow count (verification

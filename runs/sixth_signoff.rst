@@ -196,7 +196,10 @@ Merge base DRC
 
 ``make merge-base`` found only fill inside the monitor's square and removed
 it, and ``make merge-base-drc`` ran the kit's deck (``run_drc.py``, default
-rules with density, four parallel parts) on the result.
+rules with density, four parallel parts) on the result. Every part had
+finished by 15:17, the last being ``sg13g2_maximal``, which holds the rules
+outside the deck's tables, runs in one thread and took 9,844 s. The deck
+marked these rules, and no other.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +215,14 @@ rules with density, four parallel parts) on the result.
      - 797
      - Inside the kit's pad cells, where each bond pad meets its I/O cell.
        Sign-off's DRC lists the same 797 and does not count them
+   * - Pad.kR, a recommended rule
+     - 576
+     - The 144 TopVia2 cuts under the pad opening that the kit's bond pad
+       cell draws, reported once for each of its four orientations
+   * - Pad.d1R, a recommended rule
+     - 4
+     - The kit's bond pad cell against the Activ of the I/O cell that it
+       abuts, once for each orientation
    * - M2Fil.h, M3Fil.h
      - 1 each
      - The 800 um window from (800, 400) to (1,600, 1,200) um, which holds
@@ -229,11 +240,11 @@ What failed or was not checked
   ``tool:`` reason, and the own check stands in for it. Sign-off 1.6d,
   tried again on the fifth run's build before this run, gave the same 48
   ports on their TopMetal2 bond pads.
-- The deck's ``sg13g2_maximal`` part, which holds the rules outside its
-  tables, runs in one thread and had not finished when this record was
-  written (started at 12:33). Every other part finished. Until it ends, the
-  merge base is not known to be clean by the kit's deck, and
-  signoff/pending keeps the row merge_base_drc.
+- The kit's deck on the merge base is not clean. Its markers lie inside the
+  kit's own cells (offgrid pins, and the recommended pad rules Pad.fR, Pad.kR
+  and Pad.d1R), which the project does not draw, and in one density window
+  that the emptied square leaves short. The deck was not run on the GDS with
+  the square's fill, where sign-off's DRC passed density.
 - The pad ring was checked against the corner cell only through the moved
   ring of the fifth run and through this run's merge base. No I/O filler was
   tried, because the sites abut.

@@ -18,19 +18,27 @@ The specification is in `doc/specification.rst`, the ports and registers in
 Release 1.0 is the commit tagged `v1.0`. Its design is that of f6ba9c1, from
 which the release run was made. The tagged commit differs from f6ba9c1 only
 in documents (this README, the integration notes), run records, the routed
-picture and the text of a pending row, none of which any stage reads. `make signoff`, started from a
-clean checkout of f6ba9c1 with an empty build folder, ended in SIGNOFF OPEN,
-as the sixth run at 20eefdb did, and `make views` built and read back every
-hand-off view (runs/release_1_0.rst). Every own check passed. The RTL is
+picture and the pending list, none of which any stage reads. `make signoff`,
+started from a clean checkout of f6ba9c1 with an empty build folder, ended in
+SIGNOFF OPEN, as the sixth run at 20eefdb did, and `make views` built and read
+back every hand-off view (runs/release_1_0.rst). Every own check passed. The RTL is
 frozen at 860be0a, and the die, core and keep-out outline are declared in the
 specification (Floorplan, RTL freeze).
 
-The design is **not signed off**. Two items stand open in signoff/pending:
+The design is **not signed off**. One item stands open in signoff/pending:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
 | `craterlet:routing:top_layer`, sign-off's routing check | 48 ports above Metal5, each on its own TopMetal2 bond pad; 0 signal wires above Metal5 | The command counts a chip port's pin on its bond pad as a route, so the row is a `tool:` item. The project's own check stands in for it (below) |
-| `merge_base_drc`, the kit's deck on the monitor merge base | Every part but `sg13g2_maximal` finished and marks only the kit's own cells (metal1_pin_Offgrid 4,860 in the SRAM macros and output pads, Pad.fR 797 where bond pads meet their I/O cells) and one 800 um window under 25% of Metal2 and Metal3 where the square's fill was removed | The `sg13g2_maximal` part runs in one thread and had not finished after 2.5 hours, so the merge base is not known to be clean by the kit's deck |
+
+The kit's own DRC deck, run flat on the monitor merge base (`make
+merge-base-drc`, every part finished), is not clean either. It marks only the
+kit's own cells (metal1_pin_Offgrid 4,860 in the SRAM macros and output pads,
+and the recommended pad rules Pad.fR 797, Pad.kR 576 and Pad.d1R 4 at the
+kit's bond pad and I/O cells) and one 800 um window under 25% of Metal2 and
+Metal3 where the square's fill was removed, which the monitor's merge must
+fill again (integration notes, Merge base DRC). Sign-off's DRC, which reads
+the kit's cells as black boxes, passed with density on the GDS with fill.
 
 ## Targets and results
 
@@ -46,7 +54,7 @@ sign-off command compares later runs against.
 | Hold, every mode and corner, extracted | no negative slack | +0.106 ns (shift and func, fast) | same | met |
 | Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | same | met |
 | LVS of the GDS | clean | 20 of 20 items | same | met |
-| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square, its `sg13g2_maximal` part unfinished | same, and `make merge-base-drc` on the sixth run's GDS, the same layout | met by sign-off; the kit's deck open (signoff/pending) |
+| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square | same, and `make merge-base-drc` on the sixth run's GDS, the same layout | met by sign-off; the kit's deck marks the kit's cells (above) |
 | Antenna | clean | 0 nets | same | met |
 | Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.506% on VDD, 0.614% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
