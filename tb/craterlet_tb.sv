@@ -490,6 +490,12 @@ module craterlet_tb;
         end
     endfunction
 
+    function automatic void cut_line_frame();
+        in_frame = 0;
+        frame_cut = 1;
+        cut_frames++;
+    endfunction
+
     function automatic void start_line_frame(input longint cycle, input int slot);
         in_frame = 1;
         frame_cut = 0;
@@ -538,11 +544,7 @@ module craterlet_tb;
 
         // the interface leaves the line bus undefined from an overflow to its realignment
         if (unchecked) begin
-            if (in_frame) begin
-                in_frame = 0;
-                frame_cut = 1;
-                cut_frames++;
-            end
+            if (in_frame) cut_line_frame();
             return;
         end
 
@@ -597,9 +599,7 @@ module craterlet_tb;
             end
             if (!(match[0] && match[1])) begin
                 if (tolerant && !frame_required(frame_source) && seen[0] === 8'h00 && seen[1] === 8'h00) begin
-                    frame_cut = 1;
-                    cut_frames++;
-                    in_frame = 0;
+                    cut_line_frame();
                 end else begin
                     mismatches++;
                     for (int lane = 0; lane < 2; lane++) begin
@@ -1758,11 +1758,7 @@ module craterlet_tb;
 
         // end any line frame here, because with the unused map its zeros never
         // mismatch and the frame would otherwise run on through the reset
-        if (in_frame) begin
-            in_frame = 0;
-            frame_cut = 1;
-            cut_frames++;
-        end
+        if (in_frame) cut_line_frame();
 
         // release phase
         @(posedge core_clk);
