@@ -1685,7 +1685,7 @@ module craterlet_tb;
         reg_check(STATUS, LINE_ALIGNED | DATAPATH_RESET, LINE_ALIGNED, "aligned after the overflow");
     endtask
 
-    // three lengths, so that at least one leaves the overflow flag at each level
+    // three lengths, so that one of them likely leaves the overflow flag high
     task automatic run_ingress_overflow();
         power_up();
         bring_up(MAP_FULL, 8'h96, 12'h100);
