@@ -18,7 +18,8 @@ STAGE := flow/stage.sh
 COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan scan pdn global_place resize scan_stitch detail_place place picture slack-compare \
-	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco final gds layout_picture signoff own-checks \
+	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco final gds layout_picture signoff \
+	signoff-craterlet own-checks \
 	flow-checks check-floorplan check-floorplan-bad ci-flow clean-flow
 
 # synthesis
@@ -134,10 +135,19 @@ SIGNOFF_OUT := build/signoff/craterlet
 # the checks run side by side and their results do not depend on the count
 SIGNOFF_JOBS ?= 12
 
-signoff: gds layout_picture
+signoff-craterlet: gds layout_picture
 	@set -o pipefail; status=0; \
 	signoff run signoff/craterlet.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# both releases: 1.0 first, then its sign-off beside the 1.1 ECO, then the
+# sign-off of 1.1
+signoff:
+	@status=0; \
+	$(MAKE) gds layout_picture || exit 1; \
+	$(MAKE) -j2 signoff-craterlet eco1-layout || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	exit $$status
 
 # the flow's timing of the final database beside sign-off's, worst endpoints first
@@ -192,3 +202,4 @@ clean-flow:
 
 include scripts/views.mk
 include scripts/ci.mk
+include eco/eco1.mk
