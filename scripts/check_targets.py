@@ -78,9 +78,15 @@ def is_counted(inst):
     return is_logic(inst)
 
 
+# a spare that drives a net is logic now, and no longer a spare
+def drives_a_net(inst):
+    return any(iterm.isOutputSignal() and iterm.getNet() is not None for iterm in inst.getITerms())
+
+
 def check_spares(block, dbu):
     cells = [inst for inst in standard_cells(block) if is_logic(inst)]
-    spares = [inst for inst in cells if SPARE_CELL.match(inst.getName())]
+    used = [inst for inst in cells if SPARE_CELL.match(inst.getName()) and drives_a_net(inst)]
+    spares = [inst for inst in cells if SPARE_CELL.match(inst.getName()) and not drives_a_net(inst)]
     ties = [inst for inst in cells if SPARE_TIE.match(inst.getName())]
     if not spares:
         cannot_run("spare cells", f"no placed cell matches {SPARE_CELL.pattern}")
@@ -94,15 +100,16 @@ def check_spares(block, dbu):
     clusters = {SPARE_CELL.match(inst.getName()).group(1) for inst in spares}
     share = len(spares) / counted
     record(share >= SPARE_SHARE, "spare count",
-           f"{len(spares)} spare cells in {len(clusters)} clusters, {100 * share:.2f}% of {counted} "
-           f"instances with the spares, target {100 * SPARE_SHARE:.0f}%")
+           f"{len(spares)} spare cells in {len(clusters)} clusters ({len(used)} more in use), "
+           f"{100 * share:.2f}% of {counted} instances with the spares, target {100 * SPARE_SHARE:.0f}%")
 
     # centre to centre, every other logic cell against its nearest spare
     spare_points = [centre(inst) for inst in spares]
+    spare_names = {inst.getName() for inst in spares}
     worst = (0.0, None)
     far = 0
     for inst in cells:
-        if SPARE_CELL.match(inst.getName()) or SPARE_TIE.match(inst.getName()):
+        if inst.getName() in spare_names or SPARE_TIE.match(inst.getName()):
             continue
         x, y = centre(inst)
         nearest = min(math.hypot(x - sx, y - sy) for sx, sy in spare_points) / dbu
