@@ -316,10 +316,56 @@ following.
      - The 800 um window from (800, 400) to (1,600, 1,200) um, which holds
        most of the square: Metal2 22.9% and Metal3 23.9% against 25%
 
-The density window passes with the square's fill in place, so the monitor's
-own Metal2 and Metal3, or fill added with it, must bring that window back to
-25%. The supply links and the pad order no longer give TopVia2 or contact
+The density window passes with the square's fill in place. ``make
+monitor-density`` (``scripts/monitor_density.py``) measures the merge base in
+KLayout on the deck's own terms, with the window size, step and placement of
+MFil.h and its 25% minimum, and with the chip-wide minimums M1.j, Mn.j, TM1.c
+and TM2.c, each read from the kit's deck. On the sixth sign-off run's merge
+base, four windows of the 400 um stepping overlap the square, and the script
+gives the same metal area as the deck in the short window (146,744.6 um2 of
+Metal2 and 152,677.7 um2 of Metal3). The monitor's own metal, or fill added
+with it, must cover at least the following share of the square on each
+layer.
+
+=======  ==============================  ===========  ===============  =================
+Layer    Worst window (um)               Density now  Area in square   Share of square
+=======  ==============================  ===========  ===============  =================
+Metal1   (800, 400) to (1,600, 1,200)    34.17%       0                0%
+Metal2   (800, 400) to (1,600, 1,200)    22.93%       14,913 um2       16.6%
+Metal3   (800, 400) to (1,600, 1,200)    23.86%       8,238 um2        9.2%
+Metal4   (800, 400) to (1,600, 1,200)    26.82%       0                0%
+Metal5   (800, 400) to (1,600, 1,200)    27.29%       0                0%
+=======  ==============================  ===========  ===============  =================
+
+The areas assume metal spread evenly over the square. The short window starts
+at y = 400 um and holds only the upper 266.66 um of the square, so metal
+placed there counts in full, and 13,255 um2 of Metal2 and 7,322 um2 of Metal3
+above that line are enough. Every layer's chip-wide density stays above its
+minimum without the square (Metal2 is lowest at 40.28% against 35%, and the
+top metals are at 49.98% and 43.43% against 25%), and no window over the
+square would exceed the 75% maximum of MFil.k even with the square fully
+covered. The script fails on a layer without shapes and when its window
+figures or chip-wide densities differ from the deck's report and log.
+
+The supply links and the pad order no longer give TopVia2 or contact
 markers at the pads.
+
+Revisions and metal changes
+---------------------------
+
+Releases 1.0 and 1.1 share every base layer, fill included, and differ only in
+metal and via layers. ``make views`` writes the 1.0 views into
+``build/craterlet/views`` and ``make views-eco1`` the 1.1 views into
+``build/eco1/views``, with the same names and the same read-back. A mask set
+made for 1.0 below Metal1 serves 1.1.
+
+Later metal changes can use only the spare cells that both layouts carry,
+45 clusters of nine cells, 405 in all: 90 ``sg13g2_nand2_2`` and 45 each of
+``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_mux2_1``,
+``sg13g2_a21oi_1``, ``sg13g2_and2_1`` and ``sg13g2_xor2_1``, each input tied
+low. Release 1.1 uses seven of them. The mix holds no flip-flop or latch, so a
+fix that needs new state (a register bit, a pipeline stage, a delayed copy of
+a signal) cannot be made in metal and needs a new base-layer release.
 
 Board
 -----
@@ -335,6 +381,36 @@ Board
   not depend on them.
 * ``test_mode``, ``scan_en`` and ``scan_in[1:0]`` must be tied low on a
   functional board.
+
+All outputs use the ``sg13g2_IOPadOut30mA`` pad. The table gives the
+transition that the board sees at the pad pin into 8 pF, from 10 to 90% as the
+pad library measures it, and the pad's delay from its ``c2p`` input to its
+``pad`` pin, without the on-chip variation derate. Each entry is rise / fall
+in ns, and for a bus it is the largest over its bits. The figures come from
+sign-off's timing of the 1.0 release run (commit f6ba9c1). ``make
+board-outputs`` (``scripts/board_outputs.tcl``) reads the same netlist,
+libraries, per-corner SPEF and effective SDC as sign-off, one OpenROAD session
+for each corner. ``scan_out`` is constant in functional mode, so its pad is
+taken from the shift mode timing.
+
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+Corner                   slow_1p08V_125C           typ_1p20V_25C             fast_1p32V_m40C
+-----------------------  ------------------------  ------------------------  ------------------------
+Port                     Transition   Delay        Transition   Delay        Transition   Delay
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+line_clk                 2.09 / 2.26  3.89 / 3.73  1.40 / 1.49  2.38 / 2.06  1.02 / 1.10  1.71 / 1.36
+line_fp                  2.09 / 2.26  4.03 / 3.74  1.40 / 1.49  2.47 / 2.09  1.02 / 1.10  1.76 / 1.38
+line_a_data/line_b_data  2.09 / 2.26  4.09 / 3.75  1.40 / 1.49  2.50 / 2.09  1.02 / 1.10  1.78 / 1.38
+spi_miso                 2.09 / 2.26  4.28 / 3.78  1.40 / 1.49  2.61 / 2.11  1.02 / 1.10  1.83 / 1.39
+scan_out                 2.09 / 2.26  4.02 / 3.74  1.40 / 1.49  2.47 / 2.08  1.02 / 1.10  1.76 / 1.38
+=======================  ===========  ===========  ===========  ===========  ===========  ===========
+
+Sign-off's timing reports show the same edges at the port on the core
+library's 20 to 80% measure, which is 0.75 times the figures above, and each
+pad delay together with the wire into ``c2p`` and the 1.05 late or 0.95 early
+derate. The script fails unless every pad line of sign-off's setup and hold
+reports and every output slack in its timing table are reproduced, and it
+fails on a missing port or a SPEF that does not load.
 
 Software
 --------

@@ -17,7 +17,7 @@ VIEWS_SPEF_typ_1p20V_25C := $(VIEWS_FINAL).spef
 VIEWS_SPEF_fast_1p32V_m40C := $(VIEWS_FINAL)_min.spef
 KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 
-.PHONY: views views-check views-bad pad-map-check merge-base merge-base-drc merge-base-bad
+.PHONY: views views-check views-bad pad-map-check merge-base merge-base-drc merge-base-bad board-outputs monitor-density
 
 # $(call views_check,VIEW,LOG,SETTINGS)
 define views_check
@@ -163,3 +163,9 @@ merge-base-bad:
 		then echo "metal2_in_keepout: a drawn shape passed"; exit 1; fi
 	grep -m1 -P "^10\t0\tnot fill" $(MERGE_DIR)/bad/inside.txt
 	grep -m1 "^FAIL merge base.* 10/0 (1)" $(MERGE_DIR)/bad/metal2_in_keepout.log
+
+board-outputs:
+	BOARD_TIMING=$(SIGNOFF_TIMING) BOARD_LOGS=$(BUILD_DIR)/board $(VIEWS_OPENROAD) scripts/board_outputs.tcl
+
+monitor-density:
+	$(PYTHON_EXE) scripts/monitor_density.py --gds $(MERGE_DIR)/$(TOP)_merge_base.gds --keepout $(MERGE_DIR)/keepout.json --deck-report $(MERGE_DIR)/drc/$(TOP)_merge_base_$(TOP)_full.lyrdb --deck-log $(MERGE_DIR)/drc/$(TOP)_merge_base_$(TOP)_density.log
