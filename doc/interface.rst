@@ -5,6 +5,11 @@ This document gives everything that can be seen at the ports and registers of
 Craterlet-VCAT, in enough detail to verify the chip against it. The reasoning
 behind the numbers is in the specification.
 
+It covers revisions 1.0 and 1.1, which share the base layers and differ in
+metal only. They differ in two places, both in the core registers: the value
+of ``VERSION``, and what an error counter holds after a clearing write that
+meets one of its events. Everything else is the same in both.
+
 Ports
 -----
 
@@ -289,7 +294,10 @@ samples on rising edge ``i`` was launched on rising edge ``i - 1``.
      - data[7:0] on ``spi_miso``
 
 A write takes effect at rising edge 23. A read samples the register after
-rising edge 7. The status byte is ``0x01`` when the core registers are out of
+rising edge 7. Both requests reach the core registers through the same
+synchronizer and register stage, so that, counted in rising ``core_clk`` edges
+from its request edge (7 or 23), a read samples its register on the same edge
+on which a write would take effect. The status byte is ``0x01`` when the core registers are out of
 reset and ``0x00`` otherwise, in which case the data bytes read as zero and a
 write is dropped. Edges after bit 23 of a write or bit 31 of a read are
 ignored, and an access cut short by ``spi_csn`` rising is dropped. ``spi_csn``
@@ -317,8 +325,8 @@ and ignore writes.
    * - 0x01
      - ``VERSION``
      - RO
-     - 0x0100
-     - Design version
+     - 0x0101
+     - Design revision: 0x0101 in 1.1, 0x0100 in 1.0
    * - 0x02
      - ``CONTROL``
      - RW
@@ -417,8 +425,18 @@ and ignore writes.
        13 bank 1)
 
 ``LAST_CLASS`` gives the class of the last commit: 0 no change, 1 high order,
-2 low order, 3 mixed. The error counters stop at 0xFFFF. An event in the same
-cycle as a clearing write is lost.
+2 low order, 3 mixed. The error counters stop at 0xFFFF. An event can meet the
+clearing write of its counter in the same core cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Counter after a clearing write that meets an event
+   * - 1.0 (``VERSION`` 0x0100)
+     - 0, so the event is lost
+   * - 1.1 (``VERSION`` 0x0101)
+     - 1, so the event is counted, whatever the count was before the write
 
 ``INGRESS_OVERFLOWS`` and ``EGRESS_UNDERRUNS`` count events of the bus
 domain. The bus side toggles a flag for every byte pair dropped at a full

@@ -539,3 +539,63 @@ Spare-cell clusters total 2% of the instances, on a grid of at most 200 um so
 that every cell lies within 150 um of one. Decap covers at least 70% of the
 empty row area and goes in before detailed routing, with plain filler cells
 after it. The seal ring and the density fill are added to the GDS.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare stage places one cluster of nine cells at each point of a 180 um
+grid over the core, outside the keep-out, and adds clusters where a cell would
+otherwise lie more than 150 um from one. The release 1.0 layout holds 45
+clusters and 405 spare cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - In the layout
+   * - ``sg13g2_nand2_2``
+     - 2
+     - 90
+   * - ``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_mux2_1``,
+       ``sg13g2_a21oi_1``, ``sg13g2_and2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - 45 each
+
+Every spare input is tied low by a ``sg13g2_tielo`` of its own (810 in all),
+and every spare output is left open. A metal change can therefore invert,
+gate, select, compare and buffer signals that the layout already has, and a
+constant 1 comes from an inverter on a tie cell. The mix holds no flip-flop or
+latch, so a change that needs new state, such as another register bit, a
+pipeline stage or a delayed copy of a signal, cannot be made in metal and
+needs new base layers. A spare counts as used once its output drives a net,
+and the spare-cell target is then measured on the free ones.
+
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 is a metal-only change to the 1.0 layout. It keeps every cell,
+placement, port, pin and clock-tree element of 1.0 and every layer below
+Metal1, fill included, and changes only metal and via layers. Its RTL is
+release 1.0's with the patch ``eco/eco1.patch``, which the build applies to a
+copy. The interface gives the two behaviours that change.
+
+Each error counter's bit 0 gets a ``sg13g2_mux2_1`` in front of its data
+input. In 1.0 that bit's next state is forced to 0 while the clearing write
+is decoded. The mux selects the counter's event instead on the same decoded
+write, so the other bits still clear and bit 0 takes the event. The event of
+``REALIGNS`` is present in the 1.0 netlist only inverted, so an
+``sg13g2_inv_4`` restores it.
+
+Bit 0 of the read data register loads 0 on a read of ``VERSION`` in 1.0. An
+``sg13g2_and2_1`` combines the two halves of the address decode that the 1.0
+netlist already has for bit 8 of ``VERSION``, and an ``sg13g2_a21oi_1`` with
+an ``sg13g2_inv_4`` ORs that term, gated by the read strobe, onto the bit's
+next-state net.
+
+The ECO (``eco/eco1.tcl``) picks, for each change, the nearest cluster that
+holds free spares of every cell it needs, names the 1.0 nets it joins and
+checks their drivers before it changes anything, and stops if any cell of the
+1.0 layout was added, removed, moved, turned or changed. Only nets whose pins
+changed are routed again, and an antenna violation stops it, because a diode
+would add a cell.
