@@ -140,3 +140,70 @@ caught, and 18 of 20 in the control draw):
    * - ``held_write`` in ``spi_port`` without reset
      - The flag is written before every request, so its reset value is never
        read.
+
+Revision 1.1 bench
+------------------
+
+The 1.1 bench is the 1.0 bench with ``eco/eco1.patch`` applied, and runs on
+the patched RTL under the ``craterlet_eco1`` sign-off level. It differs in two
+places. ``test=requests`` expects ``VERSION`` to read 0x0101, before and after
+a write. ``test=ingress_overflow`` ends with a trial for each error counter in
+which the counter's last event meets a clearing write in the same core cycle,
+and the counter must then read 1.
+
+The latency from an event to its counter is not specified, so the bench finds
+the cycle from the chip's own answers. Each trial starts with ``rst_n``, with
+``core_clk`` held through the reset and restarted 2.5 ns after a rising
+``sys_clk`` edge, and produces the event at fixed bus cycles, so that trials
+repeat exactly and only the SPI access moves. The access's request edge comes
+half a core period after core edge ``s``. A read at ``s`` returns the events
+counted before the edge on which a write at ``s`` would take effect, because
+the interface states that reads and writes act on the same edge. Reads at
+rising ``s`` find ``s*``, the first that returns the final count ``K``. The
+last event is then counted on the edge of a write at ``s* - 1``, which must
+leave 1, while a write at ``s*`` must leave 0. A trial without an event, a
+read that falls or skips past ``K``, and a final count that differs between
+trials each fail the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - ``K``
+     - ``s*``
+   * - ``REALIGNS``
+     - ``sys_fp`` 100 cycles after the one the datapath aligned to
+     - 1
+     - 1
+   * - ``INGRESS_OVERFLOWS``
+     - ``core_clk`` held for 64 bus cycles, 300 cycles after ``sys_fp``
+     - 2
+     - 3
+   * - ``EGRESS_UNDERRUNS``
+     - The same hold, 300 cycles into the first line frame
+     - 2
+     - 3
+
+With the 1.0 ``core_regs.sv`` in place of the patched one, the 1.1 bench
+fails ``test=ingress_overflow`` on every counter and ``test=requests`` on the
+version (run of ``signoff --only design,bench`` at 530f6ec's patch):
+
+.. code-block:: text
+
+   ERROR REALIGNS: an event in the cycle of the clearing write leaves 0x0000, expected 0x0001
+   ERROR INGRESS_OVERFLOWS: an event in the cycle of the clearing write leaves 0x0000, expected 0x0001
+   ERROR EGRESS_UNDERRUNS: an event in the cycle of the clearing write leaves 0x0000, expected 0x0001
+   ERROR version: register 0x01 reads 0x0100, expected 0x0101 under mask 0xffff
+
+With the events taken out of the trials, the run fails with ``no event in the
+counter trial`` for each counter. The trials add about 570 us of simulated
+time to ``test=ingress_overflow``, most of it spent bringing the line bus back
+to correct frames after the last trial.
+
+Not covered by the 1.1 trials: an event in the middle of a burst meeting the
+clearing write, a clearing write that meets an event while the counter holds
+0xFFFF, and clock phases or core periods other than the one the trials use.
+``K`` for ``EGRESS_UNDERRUNS`` depends on the hold length and on how many flag
+changes the stopped core misses, which the interface does not fix, so a
+change there would fail the run rather than pass it.
