@@ -164,10 +164,11 @@ set changes {}
 # so a mux on that select gives it the event instead, and the other bits
 # stay zero as before
 # counter register, clearing-write net and its driver, event net, its
-# driver and its polarity
+# driver and its polarity; the clearing writes are taken ahead of the fanout
+# buffers that carry them to the 16 bits, which already drive eight loads
 set counters {
-    ingress_overflows net7920 sg13g2_buf_1 _06074_ sg13g2_xor2_1 high
-    egress_underruns net7918 sg13g2_buf_1 _06145_ sg13g2_xor2_1 high
+    ingress_overflows _06061_ sg13g2_nor2_1 _06074_ sg13g2_xor2_1 high
+    egress_underruns _06120_ sg13g2_nor2_1 _06145_ sg13g2_xor2_1 high
     realigns _06183_ sg13g2_nor2_1 _02795_ sg13g2_nand2_1 low
 }
 foreach {counter clear_name clear_master event_name event_master polarity} $counters {
@@ -222,6 +223,13 @@ connect_input $aoi B1 $old_next
 connect_input $inverter A $next_inverted
 [$inverter findITerm Y] connect $next
 lappend changes [list version [list $and_gate $aoi $inverter] $logic]
+
+# no net that gained a load may break the fanout limit
+tee -quiet -variable fanout_report {report_check_types -max_fanout -violators}
+if {[string match *VIOLATED* $fanout_report]} {
+    puts $fanout_report
+    error "the ECO breaks the fanout limit"
+}
 
 # metal only: every cell where it was, of the same master, none added or removed
 set cells_after [dict create]

@@ -42,8 +42,6 @@ def main():
     failures = 0
     compared = 0
     for key in sorted(set(before_layers) | set(after_layers)):
-        if key[0] in METAL_AND_VIA:
-            continue
         shapes_before = db.Region()
         shapes_after = db.Region()
         if key in before_layers:
@@ -51,6 +49,15 @@ def main():
         if key in after_layers:
             shapes_after = db.Region(after_top.begin_shapes_rec(after_layers[key]))
         difference = shapes_before ^ shapes_after
+
+        # metal and via layers may change, and their change is only reported
+        if key[0] in METAL_AND_VIA:
+            if not difference.is_empty():
+                area = difference.area() * before.dbu * before.dbu
+                box = difference.bbox().to_dtype(before.dbu)
+                print(f"metal layer {key[0]}/{key[1]}: {difference.count()} differing polygons, "
+                      f"{area:.1f} um2, within {box}")
+            continue
         compared += 1
         if difference.is_empty():
             print(f"layer {key[0]}/{key[1]}: {shapes_before.count()} shapes, equal")
