@@ -104,22 +104,12 @@ proc nearest_spares {masters logic} {
     return [lindex $best 2]
 }
 
-# a spare input leaves its tie cell, whose net then goes, and joins a net
+# a spare input leaves its tie cell, which keeps its net so that the cell
+# stays in the netlist, and joins a net of the logic
 proc connect_input {inst pin net} {
     set iterm [$inst findITerm $pin]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
+    if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
-        if {[llength [$old getITerms]] <= 1} {
-            set ties [lmap tie_iterm [$old getITerms] {$tie_iterm getInst}]
-            foreach tie $ties {
-                $tie setDoNotTouch 0
-            }
-            odb::dbNet_destroy $old
-            foreach tie $ties {
-                $tie setDoNotTouch 1
-            }
-        }
     }
     $iterm connect $net
 }
@@ -248,10 +238,14 @@ foreach net [$block getNets] {
         lappend rerouted $net
     }
 }
-set removed_nets 0
+set unloaded_ties 0
 dict for {name pins} $nets_before {
-    if {[$block findNet $name] eq "NULL"} {
-        incr removed_nets
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the ECO removed net $name of the 1.0 layout"
+    }
+    if {[llength [$net getITerms]] == 1 && [llength $pins] > 1} {
+        incr unloaded_ties
     }
 }
 foreach net $rerouted {
@@ -288,7 +282,7 @@ foreach change $changes {
 }
 puts $report "rerouted_nets [llength $rerouted]"
 puts $report "rerouted [lsort [lmap net $rerouted {$net getName}]]"
-puts $report "removed_tie_nets $removed_nets"
+puts $report "tie_nets_without_load $unloaded_ties"
 puts $report "router_violations $violations"
 puts $report "antenna_nets $antenna_nets"
 close $report
