@@ -595,7 +595,11 @@ next-state net.
 
 The ECO (``eco/eco1.tcl``) picks, for each change, the nearest cluster that
 holds free spares of every cell it needs, names the 1.0 nets it joins and
-checks their drivers before it changes anything, and stops if any cell of the
-1.0 layout was added, removed, moved, turned or changed. Only nets whose pins
+checks their drivers before it changes anything. The two clearing writes are
+taken ahead of the buffers that carry them to the counters' 16 bits, because
+those buffers already drive the eight loads that the library allows. A used
+spare's inputs leave their tie cells, which keep their nets without a load.
+The ECO stops if a cell of the 1.0 layout was added, removed, moved, turned
+or changed, if a net of 1.0 was removed, or if a net breaks the fanout limit. Only nets whose pins
 changed are routed again, and an antenna violation stops it, because a diode
 would add a cell.
