@@ -115,3 +115,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 348,062
+   * - Release 1.1, metal-only ECO on 1.0 (release_1_1)
+     - 1b53e1a, RTL of 860be0a with eco/eco1.patch
+     - 1.0 rebuilt and signed off, ECO, GDS, sign-off of both levels complete, SIGNOFF OPEN on the routing tool item at each, views
+     - +0.135 (signoff, extracted)
+     - 0
+     - +0.106
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 348,062

@@ -8,67 +8,93 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Routed layout](runs/craterlet_routed.png)
+![Release 1.1 routed layout](runs/craterlet_eco1_routed.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its design is that of f6ba9c1, from
-which the release run was made. The tagged commit differs from f6ba9c1 only
-in documents (this README, the integration notes), run records, the routed
-picture and the pending list, none of which any stage reads. `make signoff`,
-started from a clean checkout of f6ba9c1 with an empty build folder, ended in
-SIGNOFF OPEN, as the sixth run at 20eefdb did, and `make views` built and read
-back every hand-off view (runs/release_1_0.rst). Every own check passed. The RTL is
-frozen at 860be0a, and the die, core and keep-out outline are declared in the
-specification (Floorplan, RTL freeze).
+Release 1.1 is the commit tagged `v1.1`, which differs from 1b53e1a, the
+commit of its run, only in documents, run records and the routed picture. It
+is release 1.0 changed in metal
+and vias only, on spare cells that the 1.0 layout already holds, so the 1.0
+base layers serve it unchanged. It changes two things that software sees
+(interface, Registers):
 
-The design is **not signed off**. One item stands open in signoff/pending:
+* An error counter (`INGRESS_OVERFLOWS`, `EGRESS_UNDERRUNS`, `REALIGNS`)
+  whose event meets its clearing write in the same core cycle reads 1 after
+  the write. In 1.0 that event is lost.
+* `VERSION` reads 0x0101 (1.0 reads 0x0100).
+
+The RTL and bench change is `eco/eco1.patch`, which the build applies to a
+copy, and the metal change is `eco/eco1.tcl` on the 1.0 final database:
+seven spare cells in three clusters, 36 nets routed again, no cell added,
+removed, moved or resized (specification, Revision 1.1; runs/release_1_1.rst).
+`make signoff`, from a clean checkout of 1b53e1a with an empty build folder,
+rebuilt 1.0 and the ECO and ended in SIGNOFF OPEN at both levels,
+`craterlet` (1.0) and `craterlet_eco1` (1.1), with the routing check's tool
+item as the only open row, and every own check passed.
+
+The design is **not signed off**. One item stands open in signoff/pending at
+each level:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| `craterlet:routing:top_layer`, sign-off's routing check | 48 ports above Metal5, each on its own TopMetal2 bond pad; 0 signal wires above Metal5 | The command counts a chip port's pin on its bond pad as a route, so the row is a `tool:` item. The project's own check stands in for it (below) |
+| `craterlet:routing:top_layer` and `craterlet_eco1:routing:top_layer`, sign-off's routing check | 48 ports above Metal5, each on its own TopMetal2 bond pad; 0 signal wires above Metal5 | The command counts a chip port's pin on its bond pad as a route, so the row is a `tool:` item. The project's own check stands in for it (below) |
 
-The kit's own DRC deck, run flat on the monitor merge base (`make
+The kit's own DRC deck, run flat on the 1.0 monitor merge base (`make
 merge-base-drc`, every part finished), is not clean either. It marks only the
 kit's own cells (metal1_pin_Offgrid 4,860 in the SRAM macros and output pads,
 and the recommended pad rules Pad.fR 797, Pad.kR 576 and Pad.d1R 4 at the
 kit's bond pad and I/O cells) and one 800 um window under 25% of Metal2 and
 Metal3 where the square's fill was removed, which the monitor's merge must
-fill again (integration notes, Merge base DRC). Sign-off's DRC, which reads
-the kit's cells as black boxes, passed with density on the GDS with fill.
+fill again (integration notes, Merge base DRC, which give the area per layer).
+The deck was not run on the 1.1 merge base, whose base layers equal 1.0's and
+whose metal and fill differ from 1.0's by less than 250 um2 on each layer,
+around the new routes. Sign-off's DRC, which reads the kit's cells as black
+boxes, passed with density at both levels.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, whose design is that of f6ba9c1
+(runs/release_1_0.rst). The 1.1 run rebuilt it from the same RTL and scripts,
+and its figures came out equal to the release run's (below). The RTL is
+frozen at 860be0a, and the die, core and keep-out outline are declared in the
+specification (Floorplan, RTL freeze).
 
 ## Targets and results
 
 Figures name the run that made them: `runs/` has a record of each, with the
 commit it was made at, and `runs/signoff.csv` holds the figures that the
-sign-off command compares later runs against.
+sign-off command compares later runs against. The 1.1 run (runs/release_1_1.rst,
+1b53e1a) rebuilt 1.0 from the sources, and every 1.0 figure of its sign-off
+equals the 1.0 release run's (f6ba9c1), which is given beside it.
 
-| Target (requirements) | Required | Measured | Run, commit | State |
+| Target (requirements) | Required | Release 1.1 (1.1 run, 1b53e1a) | Release 1.0 (release run, f6ba9c1, and again in the 1.1 run) | State |
 | --- | --- | --- | --- | --- |
-| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | release run, f6ba9c1 | met |
-| Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | same | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.135 ns (func and bist, slow) | same | met |
-| Hold, every mode and corner, extracted | no negative slack | +0.106 ns (shift and func, fast) | same | met |
-| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | same | met |
-| LVS of the GDS | clean | 20 of 20 items | same | met |
-| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square | same, and `make merge-base-drc` on the sixth run's GDS, the same layout | met by sign-off; the kit's deck marks the kit's cells (above) |
-| Antenna | clean | 0 nets | same | met |
-| Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.506% on VDD, 0.614% on VSS at 57.5 mW, one source at each of the eight pad links | same | met |
-| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | same, and the own check below | open in signoff/pending as a tool item |
-| Gate-level simulation | every run, random and all-ones starts | 24 of 24 | same | met |
-| BIST and scan on the final netlist | BIST passes on all six macros, scan shifts through every chain | `test=bist` and `test=bist_fault` pass on the final netlist; shift simulation through chains of 1,293 and 1,294 flops with no wrong bit | same, and own checks on its build | met |
-| Die area | at most 3,686,400 um2 (pad ring) | 1,920 x 1,920 um, 3,686,400 um2 | same | met |
-| Starting utilization | 52%, lower only where the pads need more edge | 51.24% of the core less the keep-out (47.97% of the whole core) after global placement, die pad-limited | same, own floorplan check | met (pad-limited) |
-| Cells | planned size corrected to 10,300, at most 20,600 | 10,234 synthesized, 18,906 placed | same | within the ceiling |
-| Spare cells | 2% of instances, every cell within 150 um | 2.23% (405 cells in 45 clusters), farthest 139.3 um | own checks on the release build | met |
-| Decap | 70% of the empty row area | 78.0% | same | met |
-| Keep-out and monitor sites | no cells, routes or straps; two pad sites beside it | empty but for fill; south sites 14 and 15 beside it | same | met |
-| Scan chains | two, balanced within 5% | 1,293 and 1,294 | same | met |
-| Statement and branch coverage | 90% | 99.6% of lines, 99.0% of branches | release run | met |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% | same | met |
+| Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | the same | met |
+| Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | the same | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.135 ns (func and bist, slow; 0.135466) | +0.135 ns (0.135316) | met |
+| Hold, every mode and corner, extracted | no negative slack | +0.106 ns (func, bist and shift, fast; 0.106106) | +0.106 ns (0.106136) | met |
+| Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | the same | met |
+| LVS of the GDS | clean | 20 of 20 items | 20 of 20 items | met |
+| DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included | sign-off's DRC: 0 violations; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square (sixth run's GDS, the same layout) | met by sign-off; the kit's deck marks the kit's cells (above) |
+| Antenna | clean | 0 nets | 0 nets | met |
+| Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.506% on VDD, 0.614% on VSS at 57.5 mW | the same | met |
+| Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | the same | open in signoff/pending as a tool item |
+| Gate-level simulation | every run, random and all-ones starts | 24 of 24, 1.1 bench on the 1.1 netlists | 24 of 24 | met |
+| BIST and scan on the final netlist | BIST passes on all six macros, scan shifts through every chain | `test=bist` and `test=bist_fault` pass on the final netlist; shift simulation through chains of 1,293 and 1,294 flops with no wrong bit | the same | met |
+| Die area | at most 3,686,400 um2 (pad ring) | 1,920 x 1,920 um, 3,686,400 um2 | the same | met |
+| Starting utilization | 52%, lower only where the pads need more edge | placement of 1.0 (sign-off's frozen placement check) | 51.24% of the core less the keep-out (47.97% of the whole core) after global placement, die pad-limited | met (pad-limited) |
+| Cells | planned size corrected to 10,300, at most 20,600 | 10,741 synthesized from the patched RTL, 18,906 placed (the 1.0 cells) | 10,234 synthesized, 18,906 placed | within the ceiling |
+| Spare cells | 2% of instances, every cell within 150 um | 2.20% (398 free cells in 45 clusters, 7 in use), farthest 139.3 um | 2.23% (405 cells), farthest 139.3 um | met |
+| Decap | 70% of the empty row area | 78.0% | 78.0% | met |
+| Keep-out and monitor sites | no cells, routes or straps; two pad sites beside it | empty but for fill; south sites 14 and 15 beside it | the same | met |
+| Scan chains | two, balanced within 5% | 1,293 and 1,294 | the same | met |
+| Statement and branch coverage | 90% | 99.6% of lines, 99.0% of branches (1.1 bench on the patched RTL) | 99.6%, 99.0% | met |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% | 86.7% and 90% | met |
+| Metal-only change (1.1 goals) | no cell added, removed, moved or resized; base layers as 1.0 | 0, 0, 0 and 0; ports, pins, pin order, outline, placement, base layers and clock tree unchanged (sign-off's frozen check); every GDS layer below the metal stack equal to 1.0's, fill included (own check) | | met |
 
 ## Checks outside the sign-off command
 
@@ -84,7 +110,15 @@ failing (`make own-checks-bad`).
 The project's own checks also cover what the command does not measure: a scan
 shift simulation through both chains on the final netlist, a four-state
 simulation in which no control output is unknown after reset, and the spare,
-decap, keep-out and pad-side targets.
+decap, keep-out and pad-side targets. They run on 1.0 (`make own-checks`) and
+on 1.1 (`make own-checks-eco1`), where a used spare no longer counts as one.
+
+Sign-off's `frozen` check compares the 1.1 database with 1.0's, and passed
+with an Activ fill shape of the 1.1 GDS moved by 1 um, so it does not see the
+GDS fill. `scripts/frozen_layers.py` (in `make own-checks-eco1`) compares every
+layer of the two GDS files below the metal stack, fill included, and reports
+how much each metal and via layer changed. `make frozen-layers-bad` shows it
+failing on that moved shape.
 
 ## Tools
 
@@ -98,14 +132,16 @@ flow reads at run time.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The landing test that `.ci/run` calls: the model's self-test, the bench and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The landing test that `.ci/run` calls: the model's self-test, the 1.0 bench and mutants under `signoff`, the 1.1 bench on the patched RTL, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan with pad ring, scan replacement, power grid, placement |
-| `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill |
-| `make signoff` | Every stage from the sources, then `signoff run signoff/craterlet.toml --record` and the project's own checks |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets |
-| `make own-checks-bad` | Each own check run on a broken input, which it must fail |
+| `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill (release 1.0) |
+| `make eco1-layout` | Release 1.1 from the 1.0 final database: the patch applied to a copy of the RTL and bench (`build/eco1/src`), its synthesis, the metal-only ECO on spare cells, final netlist and GDS in `build/eco1` |
+| `make signoff` | Every stage of 1.0, then `signoff run signoff/craterlet.toml --record` and the own checks beside the 1.1 ECO, then `signoff run signoff/craterlet_eco1.toml --record` and the own checks on 1.1 |
+| `make own-checks`, `make own-checks-eco1` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets, on 1.0 or 1.1; for 1.1 also every GDS layer below the metal stack against 1.0's |
+| `make own-checks-bad`, `make frozen-layers-bad` | Each own check run on a broken input, which it must fail |
 | `make slack-compare` | The flow's timing of the final database (the ECO's view) beside sign-off's, for the worst endpoints |
-| `make views` | Hand-off views from the final database: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
-| `make merge-base` | The monitor merge base: checks that only fill lies in the keep-out and writes the GDS without it (`make merge-base-drc` runs the kit's deck on it, `make merge-base-bad` shows the check failing) |
+| `make views`, `make views-eco1` | Hand-off views of 1.0 or 1.1: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
+| `make merge-base`, `make merge-base-eco1` | The monitor merge base of 1.0 or 1.1: checks that only fill lies in the keep-out and writes the GDS without it (`make merge-base-drc` runs the kit's deck on it, `make merge-base-bad` shows the check failing) |
+| `make board-outputs`, `make monitor-density` | The output transition and pad delay into 8 pF at each corner from sign-off's timing, and the metal that the monitor square must carry per layer from the merge base (integration notes) |
 
 Build results go to `build/`, which is never committed.
