@@ -121,10 +121,11 @@ connection, and sign-off's goal failed:
 
    fail cells_removed: 16 (at most 0)
 
-The tie cells were still placed, but a cell with no connection is left out
-of the netlist that sign-off compares. The ECO now only disconnects the
-spare input and keeps the tie cell's net, which has no load, and
-``cells_removed`` is 0.
+The instance lists that sign-off wrote for the two databases were equal,
+tie cells included, and its netlist of the ECO database gave each of the 16
+an empty pin list, so the figure evidently counts a cell without a connection
+as removed. The ECO now only disconnects the spare input and keeps the tie
+cell's net, which has no load, and ``cells_removed`` is 0.
 
 Sign-off's ``frozen`` check compares databases. Run on the first ECO's
 database with its GDS replaced by one in which an Activ fill shape was moved
@@ -230,3 +231,10 @@ shapes, as for 1.0.
 Not run on 1.1: the kit's flat DRC deck on the merge base (``make
 merge-base-drc``, whose last part took 9,844 s on 1.0's) and ``make
 views-bad``, whose read-back checks are the same scripts as for 1.0.
+
+Open after this run: the routing check's tool item at both levels. The
+output pad figures and the monitor square's metal in the integration notes
+come from the 1.0 release run and the sixth run's merge base, and were not
+recomputed for 1.1, whose metal in the density window differs from 1.0's by
+less than 250 um2 on each layer. The same six mutants survive at both
+levels (``mutants.csv`` of each run), 26 of 30 and 18 of 20 being caught.
