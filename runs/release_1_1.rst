@@ -131,8 +131,9 @@ Sign-off's ``frozen`` check compares databases. Run on the first ECO's
 database with its GDS replaced by one in which an Activ fill shape was moved
 by 1 um, it passed, so it does not read the GDS fill. ``scripts/frozen_layers.py``
 compares every layer below the metal stack of the two GDS files, fill
-included, and fails on that GDS (``make frozen-layers-bad`` in the
-development build):
+included, and fails on such a GDS (``make frozen-layers-bad``, in the
+development build on the first ECO's GDS and again in this run's checkout on
+its own):
 
 .. code-block:: text
 
@@ -228,9 +229,10 @@ spare input was taken, less the 7 spares that now drive a net. ``make
 merge-base-eco1`` found only fill in the keep-out and removed 27,670 fill
 shapes, as for 1.0.
 
+``make views-bad BUILD_DIR=build/eco1``, run after the sign-off in the same
+checkout, saw every read-back check fail on its broken 1.1 view (6 of 6).
 Not run on 1.1: the kit's flat DRC deck on the merge base (``make
-merge-base-drc``, whose last part took 9,844 s on 1.0's) and ``make
-views-bad``, whose read-back checks are the same scripts as for 1.0.
+merge-base-drc``, whose last part took 9,844 s on 1.0's).
 
 Open after this run: the routing check's tool item at both levels. The
 output pad figures and the monitor square's metal in the integration notes
