@@ -141,14 +141,7 @@ signoff-craterlet: gds layout_picture
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# both releases: 1.0 first, then its sign-off beside the 1.1 ECO, then the
-# sign-off of 1.1
-signoff:
-	@status=0; \
-	$(MAKE) gds layout_picture || exit 1; \
-	$(MAKE) -j2 signoff-craterlet eco1-layout || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
-	exit $$status
+signoff: signoff-craterlet
 
 # the flow's timing of the final database beside sign-off's, worst endpoints first
 SIGNOFF_TIMING := $(SIGNOFF_OUT)/timing
@@ -202,4 +195,4 @@ clean-flow:
 
 include scripts/views.mk
 include scripts/ci.mk
-include eco/eco1.mk
+include scripts/release.mk

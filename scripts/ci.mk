@@ -1,12 +1,12 @@
-# the landing test: model, bench, coverage and mutants, the 1.1 patch's bench,
-# the flow through global placement with its checks, and the early sign-off on
-# the placed database
+# the landing test: model, bench, coverage and mutants, the flow through
+# global placement with its checks, and the early sign-off on the placed
+# database
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
 .PHONY: test model-test bench-test early-test
 
-test: model-test bench-test bench-test-eco1 ci-flow early-test
+test: model-test bench-test ci-flow early-test
 
 model-test:
 	$(PYTHON) model/craterlet_model.py --self-test

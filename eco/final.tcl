@@ -1,32 +1,0 @@
-source flow/common.tcl
-load_stage $build_dir/7_2_route.odb
-set_propagated_clock [all_clocks]
-
-# the filler and decap of 1.0 stay where they are
-set block [ord::get_db_block]
-set physical {}
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-    foreach pattern $physical_cells {
-        if {[string match $pattern $master]} {
-            lappend physical $master
-        }
-    }
-}
-
-write_db $build_dir/6_final.odb
-write_verilog -include_pwr_gnd $build_dir/6_final_lvs.v
-write_verilog -remove_cells $physical $build_dir/6_final.v
-
-foreach obstruction [$block getObstructions] {
-    odb::dbObstruction_destroy $obstruction
-}
-write_def $build_dir/6_final.def
-
-write_parasitics $build_dir/6_final.spef
-read_spef $build_dir/6_final_max.spef
-
-report_group_slack $report_dir/final_slack_slow.tsv
-report_worst_paths $report_dir/final_timing.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_drv.txt
-tee -quiet -file $report_dir/final_area.txt report_design_area
-tee -quiet -append -file $report_dir/final_area.txt report_cell_usage
