@@ -1,8 +1,9 @@
 Craterlet-VCAT design review
 ============================
 
-The plan was reviewed twice before RTL, and its floorplan once more when trial
-synthesis made the die pad-limited, each time from the requirements and the
+The plan was reviewed twice before RTL, its floorplan once more when trial
+synthesis made the die pad-limited, and the clock-gating plan of release 1.2
+before its RTL, each time from the requirements and the
 plan alone, by working concrete cases through it. Each finding below is
 kept with its failing case, its severity, the fix taken into the
 specification, and the testbench run or flow run that covers it. Runs are
@@ -257,3 +258,86 @@ the die area is 3,686,400 um2, and the static drop is 0.545% on VDD and
        unchanged.
      - The kit's deck on the merge base of the sixth run (``make
        merge-base-drc``)
+
+Fourth review: release 1.2, power recovery
+------------------------------------------
+
+Release 1.2 adds register clock gating, which changes the clock architecture,
+so the plan was reviewed again across ordinary operation, limits, mode
+changes and budgets, and each finding was checked against the kit's Liberty
+files. The review found sound the 64 gates over 1,152 FIFO storage flops, a
+word write on the same edge as the read multiplexer's, the Gray-pointer
+order, full and empty, commits and the first writes after each reset, about
+6 ns of gate-enable setup against a 5-bit decode at both clocks, scan shift
+and capture with ``scan_en`` on the test enable, spare distances and decap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The power check averages the whole ``test=workload`` run, bring-up
+       included, and gives 4.9 mW for the six macros. The macro Liberty (37.8
+       pJ a read and 48.4 pJ a write at the typical corner) at full-traffic
+       access rates (77.76 M lookup reads/s, about 75 M row-buffer reads/s and
+       13 M writes/s per lane) gives about 9.9 mW, and about 14.5 mW during
+       the bank copy. The static-drop check therefore ran at 1.25 times a
+       power below the peak, and a cut measured on that total understates
+       the share of core power saved.
+     - serious
+     - The power window is the peak, from the bank swap of the mixed-order
+       commit to the end of the copy (``from_ns``, ``to_ns``). Each macro's
+       accesses in the window are counted in simulation and priced at the
+       power corner's Liberty energies, and a shortfall of the check's macro
+       figure is added with ``macro_mw``. Release 1.1 is measured again on
+       that basis, and the target is logic power (total less pads and
+       macros), at least 25% below 1.1's.
+     - Sign-off power and static drop on the peak window for 1.1 and 1.2,
+       with the access counts and the energy estimate beside the check's
+       macro figure (``make macro-energy``)
+   * - DR-20
+     - A BIST sequencer gated by its own running flag never sees the start
+       pulse, and a running flag kept behind the register file's gate is
+       never cleared, so BIST never starts or never ends.
+     - minor
+     - The running flag is an ungated flop that the start write sets and the
+       sequencer clears. The sequencer's gate is enabled by the start
+       request, by BIST running and for the cycle after it ends.
+     - ``test=bist`` and ``test=bist_fault`` on RTL and on the final netlist
+   * - DR-21
+     - A register that hardware also loads (a pending bit cleared when a
+       count load takes effect, an indirect read's data register) keeps its
+       old value if its gate is enabled only by the SPI write.
+     - minor
+     - Each register's gate takes its full load enable, SPI and hardware.
+     - ``test=requests``, ``test=low_order`` and the workload runs, on RTL
+       and both netlists
+   * - DR-22
+     - BIST accesses all six macros in every core cycle, about 34 mW in the
+       macros alone and well above the functional peak, and no static-drop
+       check sees that load.
+     - minor
+     - The static drop on the BIST activity is measured and recorded beside
+       the functional figure.
+     - Sign-off power and static drop on ``test=bist``
+   * - DR-23
+     - Where a gated register keeps its load-enable multiplexer, a fault that
+       forces its gate open changes only power, so no test can see it with
+       a fixed testbench.
+     - minor
+     - Every gated group loses its load-enable multiplexer, so the gate is
+       its only load control.
+     - Sign-off mutants at the 1.1 thresholds with the 1.1 testbench
+   * - DR-24
+     - Release 1.2 returns the ``ID`` and ``VERSION`` of 1.1, so software
+       cannot tell the two apart.
+     - minor
+     - None in the design, because the programming model is unchanged and
+       the 1.1 testbench defines it. A board or a test program tells 1.2
+       from 1.1 by part number (integration notes).
+     - None (documents)

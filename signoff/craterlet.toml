@@ -1,7 +1,12 @@
 include = ["signoff/craterlet.limits.toml", "signoff/craterlet_common.toml"]
 design = "design.json"
 
+# the build folder can be pointed at another release's database, for a
+# measurement on the same basis (-D build=...)
+[vars]
+build = "build/craterlet"
+
 [files]
-synth = "build/craterlet/1_synth.v"
-odb = "build/craterlet/6_final.odb"
-gds = "build/craterlet/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"

@@ -13,12 +13,27 @@ connection-memory banks) and 62 pads on 64 pad sites.
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
 
+## Release 1.2, in development
+
+The main tree (rtl/, tb/, constraints/, flow/, signoff/) carries the current
+design. It holds release 1.1's function, and release 1.2 adds register clock
+gating to it for lower core power at the same clocks, in a new layout with
+1.0's ports, pad map, die, core, keep-out, monitor sites, macro column and
+supply grid (specification, Revision 1.2). Software cannot tell 1.2 from 1.1.
+The power check now measures the peak of the workload, the bank copy after a
+mixed-order commit, with the macros' access energy counted in simulation. No
+1.2 layout has been signed off yet, and the figures below are 1.1's and 1.0's.
+
+Releases 1.0 and 1.1 are rebuilt from their release commits by `make
+release-1.0` and `make release-1.1`, each in a folder of its own under
+`build/`, by that commit's own `make signoff`. The target then compares every
+figure of the run with the rows that the commit's `runs/signoff.csv` holds.
+
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`, which differs from 1b53e1a, the
+Release 1.1 is commit b88987b (tag `v1.1`), which differs from 1b53e1a, the
 commit of its run, only in documents, run records and the routed picture. It
-is release 1.0 changed in metal
-and vias only, on spare cells that the 1.0 layout already holds, so the 1.0
+is release 1.0 changed in metal and vias only, on spare cells that the 1.0 layout already holds, so the 1.0
 base layers serve it unchanged. It changes two things that software sees
 (interface, Registers):
 
@@ -27,8 +42,9 @@ base layers serve it unchanged. It changes two things that software sees
   the write. In 1.0 that event is lost.
 * `VERSION` reads 0x0101 (1.0 reads 0x0100).
 
-The RTL and bench change is `eco/eco1.patch`, which the build applies to a
-copy, and the metal change is `eco/eco1.tcl` on the 1.0 final database:
+In that commit the RTL and bench change is `eco/eco1.patch`, which its build
+applies to a copy, and the metal change is `eco/eco1.tcl` on the 1.0 final
+database:
 seven spare cells in three clusters, 36 nets routed again, no cell added,
 removed, moved or resized (specification, Revision 1.1; runs/release_1_1.rst).
 `make signoff`, from a clean checkout of 1b53e1a with an empty build folder,
@@ -57,7 +73,7 @@ boxes, passed with density at both levels.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, whose design is that of f6ba9c1
+Release 1.0 is commit 1b1e5e9 (tag `v1.0`), whose design is that of f6ba9c1
 (runs/release_1_0.rst). The 1.1 run rebuilt it from the same RTL and scripts,
 and its figures came out equal to the release run's (below). The RTL is
 frozen at 860be0a, and the die, core and keep-out outline are declared in the
@@ -110,15 +126,11 @@ failing (`make own-checks-bad`).
 The project's own checks also cover what the command does not measure: a scan
 shift simulation through both chains on the final netlist, a four-state
 simulation in which no control output is unknown after reset, and the spare,
-decap, keep-out and pad-side targets. They run on 1.0 (`make own-checks`) and
-on 1.1 (`make own-checks-eco1`), where a used spare no longer counts as one.
-
-Sign-off's `frozen` check compares the 1.1 database with 1.0's, and passed
-with an Activ fill shape of the 1.1 GDS moved by 1 um, so it does not see the
-GDS fill. `scripts/frozen_layers.py` (in `make own-checks-eco1`) compares every
-layer of the two GDS files below the metal stack, fill included, and reports
-how much each metal and via layer changed. `make frozen-layers-bad` shows it
-failing on that moved shape.
+decap, keep-out and pad-side targets. They run with `make own-checks` on the
+main tree's final database, where a spare cell in use no longer counts as one.
+The 1.1 commit also holds `scripts/frozen_layers.py`, which compared every
+GDS layer of 1.1 below the metal stack with 1.0's, fill included, because
+sign-off's `frozen` check does not see the GDS fill.
 
 ## Tools
 
@@ -132,16 +144,16 @@ flow reads at run time.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The landing test that `.ci/run` calls: the model's self-test, the 1.0 bench and mutants under `signoff`, the 1.1 bench on the patched RTL, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The landing test that `.ci/run` calls: the model's self-test, the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan with pad ring, scan replacement, power grid, placement |
-| `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill (release 1.0) |
-| `make eco1-layout` | Release 1.1 from the 1.0 final database: the patch applied to a copy of the RTL and bench (`build/eco1/src`), its synthesis, the metal-only ECO on spare cells, final netlist and GDS in `build/eco1` |
-| `make signoff` | Every stage of 1.0, then `signoff run signoff/craterlet.toml --record` and the own checks beside the 1.1 ECO, then `signoff run signoff/craterlet_eco1.toml --record` and the own checks on 1.1 |
-| `make own-checks`, `make own-checks-eco1` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets, on 1.0 or 1.1; for 1.1 also every GDS layer below the metal stack against 1.0's |
-| `make own-checks-bad`, `make frozen-layers-bad` | Each own check run on a broken input, which it must fail |
+| `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill |
+| `make signoff` | Every stage, then `signoff run signoff/craterlet.toml --record` and the own checks |
+| `make release-1.0`, `make release-1.1` | The release rebuilt from its commit in `build/release_1.0` or `build/release_1.1` by its own `make signoff`, and its figures compared with that commit's records |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets |
+| `make own-checks-bad` | Each own check run on a broken input, which it must fail |
 | `make slack-compare` | The flow's timing of the final database (the ECO's view) beside sign-off's, for the worst endpoints |
-| `make views`, `make views-eco1` | Hand-off views of 1.0 or 1.1: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
-| `make merge-base`, `make merge-base-eco1` | The monitor merge base of 1.0 or 1.1: checks that only fill lies in the keep-out and writes the GDS without it (`make merge-base-drc` runs the kit's deck on it, `make merge-base-bad` shows the check failing) |
+| `make views` | Hand-off views: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
+| `make merge-base` | The monitor merge base: checks that only fill lies in the keep-out and writes the GDS without it (`make merge-base-drc` runs the kit's deck on it, `make merge-base-bad` shows the check failing) |
 | `make board-outputs`, `make monitor-density` | The output transition and pad delay into 8 pF at each corner from sign-off's timing, and the metal that the monitor square must carry per layer from the merge base (integration notes) |
 
 Build results go to `build/`, which is never committed.
