@@ -196,3 +196,4 @@ clean-flow:
 include scripts/views.mk
 include scripts/ci.mk
 include scripts/release.mk
+include scripts/power_basis.mk

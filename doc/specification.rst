@@ -576,9 +576,10 @@ Revision 1.1
 
 Revision 1.1 is a metal-only change to the 1.0 layout. It keeps every cell,
 placement, port, pin and clock-tree element of 1.0 and every layer below
-Metal1, fill included, and changes only metal and via layers. Its RTL is
-release 1.0's with the patch ``eco/eco1.patch``, which the build applies to a
-copy. The interface gives the two behaviours that change.
+Metal1, fill included, and changes only metal and via layers. In its release
+commit the RTL is release 1.0's with the patch ``eco/eco1.patch``, which the
+build applies to a copy, and the main tree now holds the patched RTL. The
+interface gives the two behaviours that change.
 
 Each error counter's bit 0 gets a ``sg13g2_mux2_1`` in front of its data
 input. In 1.0 that bit's next state is forced to 0 while the clearing write
