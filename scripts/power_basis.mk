@@ -44,3 +44,14 @@ macro-energy-bad: macro-energy-sim
 	$(call macro_energy_fails,macro_idle,peak u_core.u_tsi_b.u_ram1,--liberty $(MACRO_LIB) --workload-log $(POWER_BASIS_INPUT)/macro_idle.log)
 	python3 tests/cases/break_power_basis.py --case bist_idle --log $(POWER_BASIS_DIR)/run_bist.log --out $(POWER_BASIS_INPUT)/bist_idle.log
 	$(call macro_energy_fails,bist_idle,bist u_core.u_cm_bank0,--liberty $(MACRO_LIB) --bist-log $(POWER_BASIS_INPUT)/bist_idle.log)
+
+# release 1.1 measured on the same power basis, from its rebuilt final
+# database (make release-1.1 first)
+BASELINE_BUILD ?= build/release_1.1/build/eco1
+
+.PHONY: power-baseline
+
+power-baseline:
+	test -f $(BASELINE_BUILD)/6_final.odb
+	signoff run signoff/craterlet.toml --only power,ir -D build=$(BASELINE_BUILD) -j 2 --out build/signoff/baseline_1_1
+	signoff run signoff/craterlet_bist_power.toml --only power,ir -D build=$(BASELINE_BUILD) -j 2 --out build/signoff/baseline_1_1_bist

@@ -50,12 +50,6 @@ reason = "lock-up latches (sg13g2_dllrq_1) where a scan chain passes from one cl
 # (flow/pdn.tcl), and each source is the centre of one link, as the pdn
 # stage reports it in supply_links.tsv
 [power]
-workload = "test=workload"
-# the peak of the workload: from the bank swap of the run's last
-# mixed-order commit to the end of the bank copy that follows it, 535 core
-# cycles in which all six macros cycle (make macro-energy finds both times)
-from_ns = 1389195.835
-to_ns = 1393217.965
 sources.VDD = [["TopMetal2", 316.89, 1320.00], ["TopMetal2", 920.00, 1602.54], ["TopMetal2", 1603.11, 1080.00], ["TopMetal2", 840.00, 317.58]]
 sources.VSS = [["TopMetal2", 330.39, 1080.00], ["TopMetal1", 1000.00, 1589.04], ["TopMetal2", 1589.61, 1000.00], ["TopMetal1", 1000.00, 331.08]]
 
