@@ -124,3 +124,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 348,062
+   * - Power baseline, 1.1's final database on the peak window (power_baseline)
+     - 7ef0cc7, database of the release 1.1 run
+     - power and static drop only; logic 27.320 mW, total 81.955 mW, drop 0.732%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 348,062
