@@ -13,7 +13,8 @@ module async_fifo #(
     input  logic             rd_rst_n,
     input  logic             rd_en,
     output logic [WIDTH-1:0] rd_data,
-    output logic             rd_empty
+    output logic             rd_empty,
+    input  logic             scan_en
 );
 
     localparam int ABITS = $clog2(DEPTH);
@@ -23,7 +24,7 @@ module async_fifo #(
         $error("async_fifo: DEPTH must be a power of two");
     end
 
-    logic [WIDTH-1:0] memory [DEPTH];
+    logic [WIDTH-1:0] stored [DEPTH];
 
     logic [PBITS-1:0] wr_binary;
     logic [PBITS-1:0] wr_gray;
@@ -42,14 +43,36 @@ module async_fifo #(
     // write side
     assign write = wr_en & (RESERVE | ~wr_full);
 
-    always_ff @(posedge wr_clk) begin
-        if (write) begin
-            memory[wr_binary[ABITS-1:0]] <= wr_data;
+    // storage words, each behind its own clock gate, which is the word's only
+    // load control. The block is named memory so that the flop names still
+    // begin with memory[i] after synthesis.
+    for (genvar i = 0; i < DEPTH; i++) begin : memory
+        logic             word_write;
+        logic             word_clk;
+        logic [WIDTH-1:0] word;
+
+        assign word_write = write & (wr_binary[ABITS-1:0] == ABITS'(i));
+
+        clock_gate u_gate (
+            .clk         (wr_clk),
+            .enable      (word_write),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= wr_data;
         end
+
+        assign stored[i] = word;
     end
 
     // each side reports that it is out of reset from a flop of its own, so
-    // the crossing leaves a single load and not the reset tree
+    // the crossing leaves a single load and not the reset tree.
+    // Synthesis merges these flags with the other FIFO's flags of the same
+    // clock and reset, and keep makes it retain the egress FIFO's copies,
+    // which the sign-off crossing list names.
+    (* keep = RESERVE *)
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
             wr_running <= 1'b0;
@@ -118,8 +141,9 @@ module async_fifo #(
 
     // read side
     assign read = rd_en & ~rd_empty;
-    assign rd_data = memory[rd_binary[ABITS-1:0]];
+    assign rd_data = stored[rd_binary[ABITS-1:0]];
 
+    (* keep = RESERVE *)
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
             rd_running <= 1'b0;

@@ -35,7 +35,8 @@ module core_regs (
     input  logic        bist_done,
     input  logic        bist_pass,
     input  logic [5:0]  bist_fail,
-    output logic        bist_start
+    output logic        bist_start,
+    input  logic        scan_en
 );
 
     localparam logic [6:0] ADDR_ID = 7'h00;
@@ -180,43 +181,171 @@ module core_regs (
         end
     end
 
-    // register writes
+    // control, under 8 bits, keeps its load multiplexer
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             control <= '0;
+        end else if (write && reg_addr == ADDR_CONTROL) begin
+            control <= reg_wdata[1:0];
+        end
+    end
+
+    // registers of 8 bits or more load only through their own clock gates,
+    // whose enables cover every SPI write and hardware load
+    logic        refused_write;
+    logic        address_write;
+    logic        data0_write;
+    logic        data1_write;
+    logic        data2_write;
+    logic        mf_load_write;
+    logic        k4_label_write;
+    logic        refused_enable;
+    logic        address_enable;
+    logic        data0_enable;
+    logic        data1_enable;
+    logic        data2_enable;
+    logic [11:0] refused_next;
+    logic [8:0]  address_next;
+    logic [15:0] data0_next;
+    logic [15:0] data1_next;
+    logic [15:0] data2_next;
+    logic        refused_clk;
+    logic        address_clk;
+    logic        data0_clk;
+    logic        data1_clk;
+    logic        data2_clk;
+    logic        mf_load_clk;
+    logic        k4_label_clk;
+
+    assign refused_write = write & (reg_addr == ADDR_REFUSED);
+    assign address_write = write & (reg_addr == ADDR_CM_ADDR);
+    assign data0_write = write & (reg_addr == ADDR_CM_DATA0);
+    assign data1_write = write & (reg_addr == ADDR_CM_DATA1);
+    assign data2_write = write & (reg_addr == ADDR_CM_DATA2);
+    assign mf_load_write = write & (reg_addr == ADDR_MF_LOAD);
+    assign k4_label_write = write & (reg_addr == ADDR_K4_ESL);
+
+    // refusals are sticky, and a write clears the bits written as one
+    assign refused_enable = refused_write | (|refusal);
+    assign refused_next = refused_write ? (refused & ~{reg_wdata[11:8], 3'b000, reg_wdata[4:0]})
+                                        : (refused | refusal);
+
+    clock_gate u_refused_gate (
+        .clk         (clk),
+        .enable      (refused_enable),
+        .test_enable (scan_en),
+        .gated_clk   (refused_clk)
+    );
+
+    always_ff @(posedge refused_clk or negedge rst_n) begin
+        if (!rst_n) begin
             refused <= '0;
+        end else begin
+            refused <= refused_next;
+        end
+    end
+
+    // a bank write steps the word address and leaves BANK_SEL
+    assign address_enable = address_write | bank_write_done;
+    assign address_next[8] = address_write ? reg_wdata[8] : cm_address[8];
+    assign address_next[7:0] = bank_write_done ? cm_address[7:0] + 1'b1 : reg_wdata[7:0];
+
+    clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (address_enable),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cm_address <= '0;
+        end else begin
+            cm_address <= address_next;
+        end
+    end
+
+    // a bank read loads all three data registers
+    assign data0_enable = data0_write | bank_read_done;
+    assign data1_enable = data1_write | bank_read_done;
+    assign data2_enable = data2_write | bank_read_done;
+    assign data0_next = bank_read_done ? bank_read_data[15:0] : reg_wdata;
+    assign data1_next = bank_read_done ? bank_read_data[31:16] : reg_wdata;
+    assign data2_next = bank_read_done ? bank_read_data[47:32] : reg_wdata;
+
+    clock_gate u_data0_gate (
+        .clk         (clk),
+        .enable      (data0_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data0_clk)
+    );
+
+    clock_gate u_data1_gate (
+        .clk         (clk),
+        .enable      (data1_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data1_clk)
+    );
+
+    clock_gate u_data2_gate (
+        .clk         (clk),
+        .enable      (data2_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data2_clk)
+    );
+
+    always_ff @(posedge data0_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cm_data0 <= '0;
+        end else begin
+            cm_data0 <= data0_next;
+        end
+    end
+
+    always_ff @(posedge data1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cm_data1 <= '0;
+        end else begin
+            cm_data1 <= data1_next;
+        end
+    end
+
+    always_ff @(posedge data2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cm_data2 <= '0;
+        end else begin
+            cm_data2 <= data2_next;
+        end
+    end
+
+    // multiframe load value and K4 label, SPI only
+    clock_gate u_mf_load_gate (
+        .clk         (clk),
+        .enable      (mf_load_write),
+        .test_enable (scan_en),
+        .gated_clk   (mf_load_clk)
+    );
+
+    always_ff @(posedge mf_load_clk or negedge rst_n) begin
+        if (!rst_n) begin
             mf_load_value <= '0;
+        end else begin
+            mf_load_value <= reg_wdata[11:0];
+        end
+    end
+
+    clock_gate u_k4_label_gate (
+        .clk         (clk),
+        .enable      (k4_label_write),
+        .test_enable (scan_en),
+        .gated_clk   (k4_label_clk)
+    );
+
+    always_ff @(posedge k4_label_clk or negedge rst_n) begin
+        if (!rst_n) begin
             k4_label <= '0;
         end else begin
-            refused <= refused | refusal;
-
-            if (write) begin
-                case (reg_addr)
-                    ADDR_CONTROL: control <= reg_wdata[1:0];
-                    ADDR_REFUSED: refused <= refused & ~{reg_wdata[11:8], 3'b000, reg_wdata[4:0]};
-                    ADDR_CM_ADDR: cm_address <= reg_wdata[8:0];
-                    ADDR_CM_DATA0: cm_data0 <= reg_wdata;
-                    ADDR_CM_DATA1: cm_data1 <= reg_wdata;
-                    ADDR_CM_DATA2: cm_data2 <= reg_wdata;
-                    ADDR_MF_LOAD: mf_load_value <= reg_wdata[11:0];
-                    ADDR_K4_ESL: k4_label <= reg_wdata[7:0];
-                    default: ;
-                endcase
-            end
-
-            if (bank_write_done) begin
-                cm_address[7:0] <= cm_address[7:0] + 1'b1;
-            end
-
-            if (bank_read_done) begin
-                cm_data0 <= bank_read_data[15:0];
-                cm_data1 <= bank_read_data[31:16];
-                cm_data2 <= bank_read_data[47:32];
-            end
+            k4_label <= reg_wdata[7:0];
         end
     end
 
@@ -280,10 +409,19 @@ module core_regs (
         endcase
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             reg_rdata <= '0;
-        end else if (read) begin
+        end else begin
             reg_rdata <= read_value;
         end
     end

@@ -117,7 +117,8 @@ module craterlet_core #(
         .reg_write  (reg_write),
         .reg_addr   (reg_addr),
         .reg_wdata  (reg_wdata),
-        .reg_rdata  (reg_rdata)
+        .reg_rdata  (reg_rdata),
+        .scan_en    (scan_en)
     );
 
     // bus side in
@@ -162,7 +163,8 @@ module craterlet_core #(
         .rd_rst_n   (core_datapath_rst_n),
         .rd_en      (~ingress_empty),
         .rd_data    (ingress_head),
-        .rd_empty   (ingress_empty)
+        .rd_empty   (ingress_empty),
+        .scan_en    (scan_en)
     );
 
     // BIST broadcast
@@ -187,6 +189,7 @@ module craterlet_core #(
     logic       bist_check;
     logic       bist_expect;
     logic       bist_clear;
+    logic       bist_active;
 
     mbist_ctrl u_mbist (
         .clk         (core_clk),
@@ -205,7 +208,9 @@ module craterlet_core #(
         .bist_data   (bist_data),
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
-        .bist_clear  (bist_clear)
+        .bist_clear  (bist_clear),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
     // connection memory lookup
@@ -311,7 +316,9 @@ module craterlet_core #(
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail[4])
+        .bist_fail   (bist_fail[4]),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
     sram_256x48 u_cm_bank1 (
@@ -333,7 +340,9 @@ module craterlet_core #(
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail[5])
+        .bist_fail   (bist_fail[5]),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
     // time slot interchange, one lane each
@@ -379,7 +388,9 @@ module craterlet_core #(
         .bist_check      (bist_check),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
-        .bist_fail       (bist_fail[1:0])
+        .bist_fail       (bist_fail[1:0]),
+        .bist_active     (bist_active),
+        .scan_en         (scan_en)
     );
 
     tsi_lane u_tsi_b (
@@ -415,7 +426,9 @@ module craterlet_core #(
         .bist_check      (bist_check),
         .bist_expect     (bist_expect),
         .bist_clear      (bist_clear),
-        .bist_fail       (bist_fail[3:2])
+        .bist_fail       (bist_fail[3:2]),
+        .bist_active     (bist_active),
+        .scan_en         (scan_en)
     );
 
     // multiframe count and overhead insertion
@@ -482,7 +495,8 @@ module craterlet_core #(
         .rd_rst_n   (bus_datapath_rst_n),
         .rd_en      (egress_read),
         .rd_data    (egress_head),
-        .rd_empty   (egress_empty)
+        .rd_empty   (egress_empty),
+        .scan_en    (scan_en)
     );
 
     line_out u_line_out (
@@ -624,7 +638,8 @@ module craterlet_core #(
         .bist_done           (bist_done),
         .bist_pass           (bist_pass),
         .bist_fail           (bist_fail_status),
-        .bist_start          (bist_start)
+        .bist_start          (bist_start),
+        .scan_en             (scan_en)
     );
 
 endmodule

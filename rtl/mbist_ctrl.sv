@@ -15,7 +15,9 @@ module mbist_ctrl (
     output logic       bist_data,
     output logic       bist_check,
     output logic       bist_expect,
-    output logic       bist_clear
+    output logic       bist_clear,
+    output logic       bist_active,
+    input  logic       scan_en
 );
 
     typedef enum logic [3:0] {
@@ -49,6 +51,30 @@ module mbist_ctrl (
     logic        next_data;
     logic        read_stage;
     logic        expect_stage;
+    logic        running_last;
+    logic        sequencer_clk;
+
+    // running and its delayed copy stay on the free clock, because the
+    // sequencer's gate enable is made from them. The gate opens on the start
+    // request, while running and for one cycle after the end.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            running_last <= 1'b0;
+        end else begin
+            running <= (next_state != IDLE);
+            running_last <= running;
+        end
+    end
+
+    assign bist_active = start | running | running_last;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (bist_active),
+        .test_enable (scan_en),
+        .gated_clk   (sequencer_clk)
+    );
 
     // march c- elements
     // 0 w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 r0
@@ -120,7 +146,7 @@ module mbist_ctrl (
     assign next_read = (next_state == MARCH) && (next_element != 3'd0) && !next_second_op;
     assign next_data = next_background ^ next_second_op;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
             element <= 3'd0;
@@ -134,7 +160,7 @@ module mbist_ctrl (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
             settle_count <= 4'd0;
         end else if (state == SETTLE) begin
@@ -145,9 +171,8 @@ module mbist_ctrl (
     end
 
     // broadcast controls
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            running <= 1'b0;
             bist_clear <= 1'b0;
             bist_hold <= 1'b0;
             bist_en <= 1'b0;
@@ -156,7 +181,6 @@ module mbist_ctrl (
             bist_ren <= 1'b0;
             bist_data <= 1'b0;
         end else begin
-            running <= (next_state != IDLE);
             bist_clear <= (state == IDLE) && start;
             bist_hold <= (next_state != IDLE) && (next_state != SETTLE) && (next_state != DRAIN);
             bist_en <= (next_state == ENABLE) || (next_state == MARCH) || (next_state == QUIET);
@@ -170,7 +194,7 @@ module mbist_ctrl (
     // compare two cycles after the read
     // the wrapper registers A_DOUT once, so a read in cycle n is compared at
     // the end of cycle n + 2
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_stage <= 1'b0;
             expect_stage <= 1'b0;
@@ -185,7 +209,7 @@ module mbist_ctrl (
     end
 
     // result
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sequencer_clk or negedge rst_n) begin
         if (!rst_n) begin
             done <= 1'b0;
             pass <= 1'b0;

@@ -10,7 +10,8 @@ module spi_port (
     output logic        reg_write,
     output logic [6:0]  reg_addr,
     output logic [15:0] reg_wdata,
-    input  logic [15:0] reg_rdata
+    input  logic [15:0] reg_rdata,
+    input  logic        scan_en
 );
 
     logic [5:0]  bit_count;
@@ -30,6 +31,8 @@ module spi_port (
     logic        core_ready;
     logic        request_sync;
     logic        request_last;
+    logic        request_seen;
+    logic        access_clk;
 
     // bit counter and shift register
     // bit_count holds the number of the coming rising edge and stops at 32
@@ -133,20 +136,39 @@ module spi_port (
         .sync_out (request_sync)
     );
 
+    assign request_seen = core_ready & (request_sync ^ request_last);
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             request_last <= 1'b0;
             reg_valid <= 1'b0;
         end else begin
             request_last <= request_sync;
-            reg_valid <= core_ready && (request_sync ^ request_last);
+            reg_valid <= request_seen;
         end
     end
 
-    // the held registers have settled long before the toggle is seen, so the
-    // core takes them without a second capture
-    assign reg_write = held_write;
-    assign reg_addr = held_addr;
-    assign reg_wdata = held_data;
+    // the held registers have settled long before the toggle is seen. The
+    // request is taken into the core domain on the edge that raises
+    // reg_valid, so that the register file's clock gate enables start from
+    // core flops only.
+    clock_gate u_access_gate (
+        .clk         (core_clk),
+        .enable      (request_seen),
+        .test_enable (scan_en),
+        .gated_clk   (access_clk)
+    );
+
+    always_ff @(posedge access_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            reg_addr <= '0;
+            reg_write <= 1'b0;
+            reg_wdata <= '0;
+        end else begin
+            reg_addr <= held_addr;
+            reg_write <= held_write;
+            reg_wdata <= held_data;
+        end
+    end
 
 endmodule

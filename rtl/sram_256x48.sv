@@ -17,7 +17,9 @@ module sram_256x48 (
     input  logic        bist_check,
     input  logic        bist_expect,
     input  logic        bist_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+    input  logic        bist_active,
+    input  logic        scan_en
 );
 
     logic        macro_men;
@@ -38,7 +40,9 @@ module sram_256x48 (
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail)
+        .bist_fail   (bist_fail),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (

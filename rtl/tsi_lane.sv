@@ -31,7 +31,9 @@ module tsi_lane (
     input  logic        bist_check,
     input  logic        bist_expect,
     input  logic        bist_clear,
-    output logic [1:0]  bist_fail
+    output logic [1:0]  bist_fail,
+    input  logic        bist_active,
+    input  logic        scan_en
 );
 
     logic        write_request;
@@ -163,7 +165,9 @@ module tsi_lane (
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail[0])
+        .bist_fail   (bist_fail[0]),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
     sram_256x48 u_ram1 (
@@ -185,7 +189,9 @@ module tsi_lane (
         .bist_check  (bist_check),
         .bist_expect (bist_expect),
         .bist_clear  (bist_clear),
-        .bist_fail   (bist_fail[1])
+        .bist_fail   (bist_fail[1]),
+        .bist_active (bist_active),
+        .scan_en     (scan_en)
     );
 
 endmodule

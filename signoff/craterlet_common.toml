@@ -72,7 +72,7 @@ reason = "Gray-coded FIFO pointers, event toggles and the line-aligned status le
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ingress_fifo.memory[*][*]_reg", "u_core.u_egress_fifo.memory[*][*]_reg", "u_core.u_spi_port.held_addr[*]_reg", "u_core.u_spi_port.held_data[*]_reg", "u_core.u_spi_port.held_write_reg"]
+from = ["u_core.u_ingress_fifo.memory[*].word[*]_reg", "u_core.u_egress_fifo.memory[*].word[*]_reg", "u_core.u_spi_port.held_addr[*]_reg", "u_core.u_spi_port.held_data[*]_reg", "u_core.u_spi_port.held_write_reg"]
 reason = "FIFO words are read only after the Gray write pointer has passed its synchronizer, and the held SPI request only after its toggle has"
 
 [[crossing]]
