@@ -604,3 +604,89 @@ The ECO stops if a cell of the 1.0 layout was added, removed, moved, turned
 or changed, if a net of 1.0 was removed, or if a net breaks the fanout limit. Only nets whose pins
 changed are routed again, and an antenna violation stops it, because a diode
 would add a cell.
+
+Revision 1.2
+~~~~~~~~~~~~
+
+Revision 1.2 is a new layout of release 1.1's function with register clock
+gating, for lower core power at the same clocks. Ports, pad map, die, core,
+keep-out, monitor sites, macro column and placements, supply pads and grid
+are those of 1.0, and software sees no difference, because ``ID``,
+``VERSION`` (0x0101) and every register behave as in 1.1.
+
+A group of flops that loads rarely is clocked through its own
+``clock_gate`` (``sg13g2_slgcp_1``), and the gate is the group's only load
+control, so the group loads on every edge of its gated clock and has no
+load-enable multiplexer. A fault in an enable therefore changes the function.
+The gate's test enable is ``scan_en``, so every flop shifts in scan shift and
+the functional enable applies at capture. Each enable is decoded from flops
+of the gate's own clock domain and is timed against the gate's clock pin as a
+full-cycle path. No gate sits in the clock path of a macro, a synchronizer or
+a reset synchronizer, and the error counters, pointers and counters stay
+ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flops
+     - Enable
+     - Enabled in the peak window
+   * - Ingress FIFO storage words (``bus_clk``)
+     - 32
+     - 576
+     - write strobe and the word's write-address decode
+     - about 3.1% each (strobe in 312 of 312 bus cycles)
+   * - Egress FIFO storage words (``core_clk``)
+     - 32
+     - 576
+     - write strobe and the word's write-address decode
+     - about 1.8% each (strobe in 314 of 536 core cycles)
+   * - Register file: ``cm_address``, ``cm_data0`` to ``cm_data2``,
+       the multiframe load value, the K4 label, the refusal flags and the
+       read data register
+     - 8
+     - 102
+     - the decoded SPI write and every hardware load of that register
+       (bank write and read done, a refusal, a register read)
+     - 0%
+   * - SPI request in the core domain (``reg_addr``, ``reg_write``,
+       ``reg_wdata``)
+     - 1
+     - 24
+     - the synchronized request toggle while the core is ready
+     - 0%
+   * - BIST sequencer
+     - 1
+     - 38
+     - start request, BIST running, and the cycle after it ends
+     - 0%
+   * - BIST fail flag of each collar
+     - 6
+     - 6
+     - as the sequencer
+     - 0%
+
+The running flag of the BIST sequencer and its one-cycle delayed copy are
+ungated flops, because the sequencer's enable is made from them. The SPI
+request is taken into the core domain on the edge that raises ``reg_valid``,
+so that the register file's enables start from core flops only. This adds 24
+flops and no cycle to a register access as the interface states it.
+
+Groups that were measured and left ungated: the commit controller's job
+addresses (their one common enable is high in 99.4% of the window, each
+stage's in 47.8%), the lookup's mapping and information pipeline and each
+lane's arrival mapping (58.4% to 100%), the lookup's bank addresses (47.8%
+for the standby bank, 99.6% for the active one) and the overhead pipelines,
+which load on every cycle. Shares were counted in ``test=workload`` between the
+bank swap of the mixed-order commit and the end of the copy. In all, 80 gates
+hold 1,322 of the 2,613 flops, and the line clock gate stays as in 1.0.
+
+The clock trees are built to the gates' clock pins and on from each gate to
+its flops. Each gate is placed with its group, and the insertion delay of
+gated and ungated sinks of one domain is balanced within that domain's skew
+target. The flow then recovers power by downsizing cells on paths with
+positive slack after the clock trees and after routing. The spare mix gains
+one ``sg13g2_dfrbp_1`` in every cluster, with its clock and inputs tied, so a
+later metal change can add state.
