@@ -133,3 +133,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 
      - 
      - 348,062
+   * - Release 1.1 rebuilt from b88987b (release_1_1_rebuild)
+     - 5ab130f, building b88987b
+     - both levels signed off again, SIGNOFF OPEN on the routing tool item at each; 32 figures equal to the records
+     - +0.135 (signoff, extracted)
+     - 0
+     - +0.106
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 348,062
