@@ -29,5 +29,6 @@ same layout that ``make power-baseline`` reads from this rebuild.
 
 Before the run, ``scripts/release_compare.py`` was given a record with one
 setup slack changed in its last digit and failed on that row with exit 1.
-``make release-1.0`` was not run. Its commit is the 1.0 release commit, which
-this rebuild passes through, since 1.1's ``make signoff`` builds 1.0 first.
+``make release-1.0`` was not run. The 1.1 commit's ``make signoff`` builds
+release 1.0's design first, from the same RTL and scripts, and those figures
+are the ``craterlet`` rows above.
