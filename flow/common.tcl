@@ -89,6 +89,82 @@ proc net_driver {net} {
     return NULL
 }
 
+proc is_clock_gate {inst} {
+    set master [[$inst getMaster] getName]
+    foreach pattern $::clock_gate_cells {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc is_repeater {inst} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::repeater_masters $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set ::repeater_masters $master [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return [dict get $::repeater_masters $master]
+}
+set repeater_masters [dict create]
+
+# the clock gate that a clock pin hangs behind, through buffers and
+# inverters only
+proc gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            return $inst
+        }
+        if {![is_repeater $inst]} {
+            return NULL
+        }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
+                break
+            }
+        }
+    }
+    return NULL
+}
+
+# the register clock pins behind a gate, through buffers and inverters; a
+# buffer that drives nothing is a load added by the tree builder
+proc gated_pins {gate} {
+    set pins {}
+    set front [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $front] > 0} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_repeater $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                } else {
+                    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+        set front $next
+    }
+    return $pins
+}
+
 # the pad cell on a port, and its pin on the core side
 proc pad_pin {port pin} {
     set block [ord::get_db_block]
@@ -131,6 +207,53 @@ proc report_group_slack {file {corner ""} {delay max}} {
         } else {
             puts $report [format "%s\t%.3f\t%.3f\t%d" $group $worst $total $failing]
         }
+    }
+    close $report
+    puts [exec cat $file]
+}
+
+# power by group at one corner with the default activity, and the cell area
+proc power_and_area {corner} {
+    tee -quiet -variable text [list report_power -corner $corner]
+    set figures [dict create]
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+        if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts]} {
+            error "report_power printed no $group line"
+        }
+        dict set figures [string tolower $group]_mw [expr {$watts * 1e3}]
+    }
+    dict set figures logic_mw [expr {[dict get $figures total_mw] - [dict get $figures pad_mw] - [dict get $figures macro_mw]}]
+    dict set figures area_um2 [expr {[rsz::design_area] * 1e12}]
+    return $figures
+}
+
+# cells on paths with slack beyond the setup margin are downsized, and a
+# driver that then breaks a slew or capacitance limit is repaired again
+proc recover_power {file setup_margin slew_margin cap_margin} {
+    set before [power_and_area slow]
+
+    # buffers and inverters keep their size, because a long wire's repeater
+    # sized down on placement estimates broke a macro pin's slew limit once
+    # the wire was routed
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isCore] && ![$inst isDoNotTouch] && [is_repeater $inst]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+    repair_timing -recover_power $::power_recovery_percent -setup_margin $setup_margin
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    set after [power_and_area slow]
+
+    set report [open $file w]
+    puts $report "figure\tbefore\tafter\tchange"
+    dict for {figure value} $before {
+        set now [dict get $after $figure]
+        puts $report [format "%s\t%.3f\t%.3f\t%+.3f" $figure $value $now [expr {$now - $value}]]
     }
     close $report
     puts [exec cat $file]

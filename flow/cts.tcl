@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
         insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
-            -load_pins [get_pins [lmap load $group {lindex $load 2}]] -location [list $x $y] \
+            -load_pins [lmap load $group {get_pins [lindex $load 2]}] -location [list $x $y] \
             -buffer_name clock_split_$split_index -net_name clock_split_${split_index}_out
         incr split_index
     }
@@ -64,6 +64,73 @@ foreach inst [$block getInsts] {
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# gated branches
+# the tree builder hangs the gates on a tree of their own, so a gated branch
+# can reach its registers well before or after the ungated registers of its
+# domain. An early branch gets buffers between its gate and the branch, where
+# they switch only while the gate is open, until its mean arrival meets the
+# mean of the domain's ungated registers; a late branch is only reported.
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+set ungated [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [gate_of $iterm] ne "NULL"} {
+        continue
+    }
+    foreach clock [get_property $pin clocks] {
+        dict lappend ungated [get_name $clock] $pin
+    }
+}
+set targets [dict map {domain pins} $ungated {mean_arrival $pins}]
+
+set balance [open $report_dir/cts_gate_balance.tsv w]
+puts $balance "gate\tdomain\tregisters\ttarget_ns\tbefore_ns\tbuffers\tafter_ns"
+set delay_index 0
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set pins [lmap name [gated_pins $gate] {
+        set pin [get_pins $name]
+        expr {[get_property $pin is_register_clock] ? $pin : [continue]}
+    }]
+    set clocks [get_property [get_pins [$gate getName]/CLK] clocks]
+    if {[llength $pins] == 0 || [llength $clocks] != 1 || ![dict exists $targets [get_name $clocks]]} {
+        continue
+    }
+    set domain [get_name $clocks]
+    set target [dict get $targets $domain]
+    set before [mean_arrival $pins]
+    set arrival $before
+    set added 0.0
+    set buffers 0
+    lassign [$gate getLocation] x y
+    # one buffer at a time, until the next would overshoot by more than it
+    # leaves short
+    while {$target - $arrival > max($gate_delay_tolerance, $added / 2) && $buffers < $gate_delay_buffers_max} {
+        set net [[$gate findITerm GCLK] getNet]
+        set loads [lmap iterm [$net getITerms] {
+            expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+        }]
+        insert_buffer -buffer_cell $gate_delay_buffer -net [$net getName] -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name gate_delay_$delay_index -net_name gate_delay_${delay_index}_out
+        incr delay_index
+        incr buffers
+        estimate_parasitics -placement
+        set last $arrival
+        set arrival [mean_arrival $pins]
+        set added [expr {$arrival - $last}]
+    }
+    puts $balance [format "%s\t%s\t%d\t%.3f\t%.3f\t%d\t%.3f" [$gate getName] $domain [llength $pins] \
+        $target $before $buffers $arrival]
+}
+close $balance
 
 # every buffer output of the core clock tree, from the pad onwards
 set tree_outputs {}
@@ -160,6 +227,7 @@ set_false_path -to [get_ports $line_bus_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
+recover_power $report_dir/cts_power_recovery.tsv $setup_margin $slew_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_connect

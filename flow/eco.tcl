@@ -10,6 +10,12 @@ if {$mode eq "shift"} {
 
 load_stage_corners $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
+
+# the global-route estimate comes first, because it replaces every net's
+# parasitics; it makes the global route the source from which the repair
+# estimates each net that it creates or changes, while the extracted
+# parasitics read over it stay on every other net
+estimate_parasitics -global_routing
 set spef_base [file rootname $::env(ECO_SPEF)]
 read_spef -corner slow ${spef_base}_max.spef
 read_spef -corner fast ${spef_base}_min.spef
@@ -27,7 +33,11 @@ set dbu [$block getDbUnitsPerMicron]
 # ECO's own legalization and rerouting change
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
-set eco_decap_room 2.0
+
+# a repeater on a long wire can land on logic in a full channel, and with
+# every other cell held the legalizer needs free sites within reach, so the
+# decap goes from a wider margin than the cell itself needs
+set eco_decap_room 10.0
 report_group_slack $report_dir/eco_${mode}_before_slow.tsv slow
 report_group_slack $report_dir/eco_${mode}_before_hold_fast.tsv fast min
 
@@ -119,6 +129,32 @@ if {$mode eq "shift"} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -skip_gate_cloning
 }
+
+# wire capacitance of every net that the repair created or changed, as the
+# repair saw it
+proc wire_capacitance {net} {
+    tee -quiet -variable text [list report_net -corner slow -digits 5 [$net getName]]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> capacitance]} {
+        error "report_net printed no wire capacitance for [$net getName]"
+    }
+    return $capacitance
+}
+set repaired_nets 0
+set without_wire 0
+set parasitics [open $report_dir/eco_${mode}_parasitics.tsv w]
+puts $parasitics "net\tpins\twire_pf_slow"
+foreach net [$block getNets] {
+    if {[$net isSpecial] || ([dict exists $nets_before [$net getName]]
+        && [dict get $nets_before [$net getName]] eq [net_pins $net])} {
+        continue
+    }
+    set capacitance [wire_capacitance $net]
+    incr repaired_nets
+    incr without_wire [expr {$capacitance == 0}]
+    puts $parasitics [format "%s\t%d\t%s" [$net getName] [$net getITermCount] $capacitance]
+}
+close $parasitics
+puts "parasitics of the repaired nets: $repaired_nets nets, $without_wire without wire capacitance"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -238,6 +274,8 @@ global_connect
 
 set report [open $report_dir/eco_$mode.txt w]
 puts $report "changed_cells [llength $changed]"
+puts $report "repaired_nets $repaired_nets"
+puts $report "repaired_nets_without_wire_capacitance $without_wire"
 puts $report "removed_decap $removed_decap"
 puts $report "rerouted_nets [dict size $rerouted]"
 puts $report "antenna_diodes $diodes"

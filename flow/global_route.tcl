@@ -27,6 +27,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
 
+# power recovery
+estimate_parasitics -global_routing
+global_route -start_incremental
+recover_power $report_dir/global_route_power_recovery.tsv $route_setup_margin $slew_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_power.rpt
+
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose

@@ -84,6 +84,7 @@ set tie_separation 5
 set slew_margin 20
 set cap_margin 10
 set setup_margin 0.05
+set clock_gate_reach 25.0
 
 # scan stitching
 set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
@@ -101,6 +102,12 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_wire 400
 set cts_max_fanout 8
+set clock_domains {core_clk bus_clk spi_clk}
+set clock_gate_cells {sg13g2_slgcp_* sg13g2_lgcp_*}
+set gate_delay_buffer sg13g2_buf_4
+set gate_delay_tolerance 0.05
+set gate_delay_buffers_max 8
+set clock_skew_target 0.6
 set macro_clock_port core_clk
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
@@ -114,12 +121,14 @@ set line_bus_ports {line_fp line_a_data[*] line_b_data[*]}
 set line_hold_cell sg13g2_dlygate4sd3_1
 set line_hold_margin 0.15
 set line_hold_cells_max 8
+set power_recovery_percent 100
 
 # spare cells
 set spare_fraction 0.02
 set spare_grid 180.0
 set spare_reach 150.0
 set spare_cells {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_buf_4 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_and2_1 sg13g2_xor2_1}
+set spare_flop sg13g2_dfrbp_1
 
 # routing
 set route_setup_margin 0.25

@@ -54,11 +54,20 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 set per_cluster [expr {int(ceil(double($spare_total) / [llength $sites]))}]
 
+# each cluster holds one flip-flop after its gates, with clock, data and
+# reset tied low, so that it sits in reset
 proc add_cluster {cluster x y} {
-    set cells {}
+    set masters {}
     for {set index 0} {$index < $::per_cluster} {incr index} {
-        set master [$::db findMaster [lindex $::spare_cells [expr {$index % [llength $::spare_cells]}]]]
+        lappend masters [lindex $::spare_cells [expr {$index % [llength $::spare_cells]}]]
+    }
+    lappend masters $::spare_flop
+    set cells {}
+    set index 0
+    foreach master_name $masters {
+        set master [$::db findMaster $master_name]
         set name spare_${cluster}_$index
+        incr index
         set inst [odb::dbInst_create $::block $master $name]
         $inst setLocation [expr {round($x)}] [expr {round($y)}]
         $inst setPlacementStatus PLACED
@@ -136,9 +145,12 @@ set spares {}
 foreach cells $clusters {
     lappend spares {*}$cells
 }
-# dont_touch cells are skipped by global_connect, so the supplies come first
+# dont_touch cells are skipped by global_connect, so the supplies come first;
+# the flip-flops stay free, because the tree builder stops on a dont_touch
+# register (ODB-0370)
 global_connect
-set_dont_touch [get_cells [lmap inst $spares {$inst getName}]]
+set held [lmap inst $spares {expr {[[$inst getMaster] getName] eq $spare_flop ? [continue] : [$inst getName]}}]
+set_dont_touch [get_cells $held]
 check_placement -verbose
 
 set spare_logic [llength [lsearch -all -glob -not [lmap inst $spares {$inst getName}] *_tie_*]]
@@ -146,6 +158,7 @@ set report [open $report_dir/spares.txt w]
 puts $report "instances $instance_count"
 puts $report "clusters [llength $clusters]"
 puts $report "spare_cells $spare_logic"
+puts $report "spare_flops [llength [lsearch -all [lmap inst $spares {[$inst getMaster] getName}] $spare_flop]]"
 puts $report "spare_tie_cells [expr {[llength $spares] - $spare_logic}]"
 puts $report [format "spare_pct %.2f" [expr {100.0 * $spare_logic / ($instance_count + $spare_logic)}]]
 puts $report "grid_um $spare_grid"

@@ -9,6 +9,7 @@ import odb
 
 SPARE_SHARE = 0.02
 SPARE_REACH_UM = 150.0
+SPARE_FLOP = "sg13g2_dfrbp_1"
 DECAP_SHARE = 0.70
 
 # spare gates are spare_CLUSTER_INDEX, each with tie cells spare_CLUSTER_INDEX_tie_PIN
@@ -92,9 +93,24 @@ def check_spares(block, dbu):
         cannot_run("spare cells", f"no placed cell matches {SPARE_CELL.pattern}")
         cannot_run("spare reach", "no spare cells")
         return
-    loose = [inst.getName() for inst in spares + ties if not inst.isDoNotTouch()]
+    # the flip-flops are left free for the tree builder
+    loose = [inst.getName() for inst in spares + ties
+             if not inst.isDoNotTouch() and inst.getMaster().getName() != SPARE_FLOP]
     record(not loose, "spare dont_touch",
            f"{len(loose)} of {len(spares)} spare cells and {len(ties)} tie cells without dont_touch {loose[:3]}")
+
+    # one flip-flop in every cluster, free or used
+    flop_clusters = {}
+    for inst in spares + used:
+        if inst.getMaster().getName() == SPARE_FLOP:
+            cluster = SPARE_CELL.match(inst.getName()).group(1)
+            flop_clusters[cluster] = flop_clusters.get(cluster, 0) + 1
+    all_clusters = {SPARE_CELL.match(inst.getName()).group(1) for inst in spares + used}
+    without = sorted(all_clusters - set(flop_clusters), key=int)
+    free_flops = sum(1 for inst in spares if inst.getMaster().getName() == SPARE_FLOP)
+    record(not without and all(count == 1 for count in flop_clusters.values()), "spare flip-flops",
+           f"{free_flops} free and {sum(flop_clusters.values()) - free_flops} used {SPARE_FLOP} in "
+           f"{len(all_clusters)} clusters, {len(without)} clusters without one {without[:5]}")
 
     counted = sum(1 for inst in block.getInsts() if is_counted(inst))
     clusters = {SPARE_CELL.match(inst.getName()).group(1) for inst in spares}

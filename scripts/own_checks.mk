@@ -8,7 +8,8 @@ TARGET_INPUTS := --pad-map flow/pad_map.tsv --settings flow/settings.tcl
 
 .PHONY: own-checks own-checks-bad scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
 
-OWN_CHECKS := check-floorplan scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
+OWN_CHECKS := check-floorplan scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets clock-tree-report \
+	check-release-floorplan
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -36,7 +37,7 @@ define expect_failure
 endef
 
 # each check must fail on a broken copy of its input
-own-checks-bad:
+own-checks-bad: clock-tree-report-bad check-release-floorplan-bad
 	mkdir -p $(OWN_BAD)
 
 # scan chains
@@ -55,6 +56,8 @@ own-checks-bad:
 	$(call expect_failure,targets_missing,database,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/missing.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case no_spares --out $(OWN_BAD)/no_spares.odb
 	$(call expect_failure,no_spares,spare cells,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/no_spares.odb $(TARGET_INPUTS))
+	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case spare_flop_removed --out $(OWN_BAD)/spare_flop_removed.odb
+	$(call expect_failure,spare_flop_removed,spare flip-flops,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/spare_flop_removed.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case no_decap --out $(OWN_BAD)/no_decap.odb
 	$(call expect_failure,no_decap,decap,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/no_decap.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case cell_in_keepout --out $(OWN_BAD)/cell_in_keepout.odb
@@ -65,6 +68,7 @@ own-checks-bad:
 	$(call expect_failure,wire_in_keepout,keep-out wires and straps,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/wire_in_keepout.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case pads_swapped --out $(OWN_BAD)/pads_swapped.odb
 	$(call expect_failure,pads_swapped,pads west,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/pads_swapped.odb $(TARGET_INPUTS))
+	$(call expect_failure,release_pads_swapped,pad,$(OWN_OPENROAD) scripts/floorplan_reference.py --odb $(OWN_BAD)/pads_swapped.odb --reference $(RELEASE_FLOORPLAN))
 	$(call expect_failure,monitor_site_overlap,monitor sites,$(OWN_OPENROAD) scripts/check_targets.py --odb $(FINAL_ODB) --pad-map tests/cases/pad_map_monitor_overlap.tsv --settings flow/settings.tcl)
 
 # signal wires and port pins above Metal5
@@ -72,3 +76,61 @@ own-checks-bad:
 	$(call expect_failure,wire_on_topmetal,signal wires,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/wire_on_topmetal.odb $(TARGET_INPUTS))
 	$(OWN_OPENROAD) tests/cases/break_final_db.py --odb $(FINAL_ODB) --case port_pin_in_core --out $(OWN_BAD)/port_pin_in_core.odb
 	$(call expect_failure,port_pin_in_core,port pins,$(OWN_OPENROAD) scripts/check_targets.py --odb $(OWN_BAD)/port_pin_in_core.odb $(TARGET_INPUTS))
+
+# clock trees after CTS and on the final database, slow corner
+TREE_OPENROAD := openroad -no_init -no_splash -exit -threads 2
+TREE_CTS_ODB ?= $(BUILD_DIR)/5_5_cts.odb
+FINAL_SPEF_MAX ?= $(BUILD_DIR)/6_final_max.spef
+
+.PHONY: clock-tree-report clock-tree-cts clock-tree-final clock-tree-report-bad check-release-floorplan \
+	check-release-floorplan-bad stage-slack
+
+clock-tree-report: clock-tree-cts clock-tree-final
+
+clock-tree-cts:
+	TREE_INPUT=$(TREE_CTS_ODB) TREE_REPORT=$(BUILD_DIR)/reports/clock_tree_cts.tsv \
+		$(TREE_OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_cts.log 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/logs/clock_tree_cts.log; exit 1; }
+	cat $(BUILD_DIR)/reports/clock_tree_cts.tsv
+
+clock-tree-final:
+	TREE_INPUT=$(FINAL_ODB) TREE_SPEF=$(FINAL_SPEF_MAX) TREE_REPORT=$(BUILD_DIR)/reports/clock_tree_final.tsv \
+		$(TREE_OPENROAD) scripts/clock_tree_report.tcl > $(BUILD_DIR)/logs/clock_tree_final.log 2>&1 \
+		|| { tail -n 20 $(BUILD_DIR)/logs/clock_tree_final.log; exit 1; }
+	cat $(BUILD_DIR)/reports/clock_tree_final.tsv
+
+# the report must fail on the shift constraints, which have no bus or spi
+# clock, and on a database whose SPI clock pad drives nothing
+clock-tree-report-bad:
+	mkdir -p $(OWN_BAD)
+	if SDC_FILE=constraints/shift.sdc TREE_INPUT=$(TREE_CTS_ODB) TREE_REPORT=$(OWN_BAD)/clock_tree_shift.tsv \
+		$(TREE_OPENROAD) scripts/clock_tree_report.tcl > $(OWN_BAD)/clock_tree_shift.log 2>&1; \
+		then echo "clock tree report passed without bus_clk"; exit 1; fi
+	grep -m1 "^FAIL: no clock bus_clk" $(OWN_BAD)/clock_tree_shift.log
+	CUT_OUTPUT=$(OWN_BAD)/spi_clock_cut.odb $(TREE_OPENROAD) -db $(TREE_CTS_ODB) tests/cases/cut_spi_clock.tcl \
+		> $(OWN_BAD)/spi_clock_cut.log 2>&1
+	if TREE_INPUT=$(OWN_BAD)/spi_clock_cut.odb TREE_REPORT=$(OWN_BAD)/clock_tree_spi_cut.tsv \
+		$(TREE_OPENROAD) scripts/clock_tree_report.tcl >> $(OWN_BAD)/spi_clock_cut.log 2>&1; \
+		then echo "clock tree report passed without spi_clk sinks"; exit 1; fi
+	grep -m1 "^FAIL: no register sinks on spi_clk" $(OWN_BAD)/spi_clock_cut.log
+
+# macros, pads, die and core against release 1.0's
+RELEASE_FLOORPLAN := tests/cases/release_1_0_floorplan.tsv
+
+check-release-floorplan:
+	$(OWN_OPENROAD) scripts/floorplan_reference.py --odb $(FINAL_ODB) --reference $(RELEASE_FLOORPLAN)
+
+check-release-floorplan-bad:
+	mkdir -p $(OWN_BAD)
+	BUILD_DIR=$(OWN_BAD) $(TREE_OPENROAD) -db $(FINAL_ODB) tests/cases/move_macro.tcl > $(OWN_BAD)/release_moved_macro.log 2>&1
+	$(call expect_failure,release_moved_macro_check,macro,$(OWN_OPENROAD) scripts/floorplan_reference.py --odb $(OWN_BAD)/bad_moved_macro.odb --reference $(RELEASE_FLOORPLAN))
+
+# setup and hold of one database in each mode at both corners, on global
+# routes where the database has them
+SLACK_ODB ?= $(BUILD_DIR)/6_1_global_route.odb
+
+stage-slack:
+	for mode in func shift; do \
+		SLACK_MODE=$$mode SLACK_INPUT=$(SLACK_ODB) SLACK_OUT=$(BUILD_DIR)/reports/$(notdir $(basename $(SLACK_ODB)))_$$mode \
+			$(TREE_OPENROAD) scripts/mode_slack.tcl > $(BUILD_DIR)/logs/stage_slack_$$mode.log 2>&1 || exit 1; \
+	done

@@ -5,7 +5,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
-from check_targets import DECAP, SPARE_CELL, SPARE_TIE, is_logic
+from check_targets import DECAP, SPARE_CELL, SPARE_FLOP, SPARE_TIE, is_logic
 
 KEEPOUT_UM = 300.0
 
@@ -23,6 +23,14 @@ def remove_spares(block):
         inst.setDoNotTouch(False)
         odb.dbInst_destroy(inst)
     return f"removed {len(spares)} spare and tie cells"
+
+
+def remove_spare_flop(block):
+    flop = next(inst for inst in block.getInsts()
+                if SPARE_CELL.match(inst.getName()) and inst.getMaster().getName() == SPARE_FLOP)
+    name = flop.getName()
+    odb.dbInst_destroy(flop)
+    return f"removed the spare flip-flop {name}"
 
 
 def remove_decap(block):
@@ -111,6 +119,7 @@ def port_pin_in_core(block):
 
 CASES = {
     "no_spares": remove_spares,
+    "spare_flop_removed": remove_spare_flop,
     "no_decap": remove_decap,
     "cell_in_keepout": cell_into_keepout,
     "strap_in_keepout": strap_into_keepout,
