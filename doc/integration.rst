@@ -354,18 +354,46 @@ Revisions and metal changes
 ---------------------------
 
 Releases 1.0 and 1.1 share every base layer, fill included, and differ only in
-metal and via layers. ``make views`` writes the 1.0 views into
-``build/craterlet/views`` and ``make views-eco1`` the 1.1 views into
-``build/eco1/views``, with the same names and the same read-back. A mask set
-made for 1.0 below Metal1 serves 1.1.
+metal and via layers. A mask set made for 1.0 below Metal1 serves 1.1. Their
+views are built from their release commits (``make release-1.0`` and ``make
+release-1.1`` rebuild them in ``build/release_1.0`` and ``build/release_1.1``,
+where ``make views`` writes them).
 
-Later metal changes can use only the spare cells that both layouts carry,
-45 clusters of nine cells, 405 in all: 90 ``sg13g2_nand2_2`` and 45 each of
-``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``, ``sg13g2_mux2_1``,
-``sg13g2_a21oi_1``, ``sg13g2_and2_1`` and ``sg13g2_xor2_1``, each input tied
-low. Release 1.1 uses seven of them. The mix holds no flip-flop or latch, so a
-fix that needs new state (a register bit, a pipeline stage, a delayed copy of
-a signal) cannot be made in metal and needs a new base-layer release.
+Release 1.2 is a new layout of 1.1's function with register clock gating, so
+its base layers are new and no 1.0 or 1.1 mask serves it. Its ports, pad map,
+die, core, keep-out, monitor sites 14 and 15, macro column and placements,
+supply pads and grid are 1.0's, and ``make own-checks`` compares its macro
+placements and pad map with 1.0's. Software cannot tell 1.2 from 1.1, because
+``ID``, ``VERSION`` (0x0101) and every register behave alike. A board or a
+test program tells the two apart by part number.
+
+Later metal changes on 1.0 or 1.1 can use only the spare cells that both
+layouts carry, 45 clusters of nine cells, 405 in all: 90 ``sg13g2_nand2_2``
+and 45 each of ``sg13g2_nor2_2``, ``sg13g2_inv_4``, ``sg13g2_buf_4``,
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_and2_1`` and
+``sg13g2_xor2_1``, each input tied low. Release 1.1 uses seven of them. That
+mix holds no flip-flop or latch, so a fix there that needs new state (a
+register bit, a pipeline stage, a delayed copy of a signal) needs a new
+base-layer release. Release 1.2's clusters hold one ``sg13g2_dfrbp_1`` each
+as well, with clock, data and reset tied low, so a metal change on 1.2 can add
+state.
+
+Power
+-----
+
+The static drop is judged at 1.25 times the peak workload's power, and the
+peak is the bank copy after a mixed-order commit, when all six macros cycle.
+From release 1.2 the power check reads only that window of ``test=workload``
+(535 core cycles). The check prices each macro as if its enables were
+independent pins, which puts the macros below their Liberty's access energy,
+so each macro's reads and writes in the window are counted in simulation
+(``make macro-energy``) and the shortfall is added to each instance. Release
+1.1 measured on that basis draws 81.955 mW, of which 35.929 mW are in the pads
+at the 8 pF board load, 18.706 mW in the macros and 27.320 mW in the logic
+(runs/power_baseline.rst). Its earlier figure of 57.5 mW averaged the whole
+run. Memory BIST reads and writes all six macros in every core cycle, 31.8
+mW in the macros, and the drop during BIST is measured beside the functional
+one.
 
 Board
 -----

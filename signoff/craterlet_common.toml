@@ -80,3 +80,11 @@ scheme = "other"
 from = ["u_core.u_regs.reg_rdata[*]_reg"]
 to = ["u_core.u_spi_port.miso_out_reg", "u_core.u_spi_port.read_shift[*]_reg"]
 reason = "held read data: the core writes it within a few core cycles of the request at spi_sck edge 7, and the SPI port loads it at edge 15, at least seven spi_sck periods later"
+
+# the gating checks bound into the locked bench: every gated flop changes
+# only on a rising edge of its clock and only when its group's enable was
+# high, and every gate passes exactly the enabled edges
+[[extra_bench]]
+top = "craterlet_tb"
+files = ["tb/craterlet_tb.sv", "tb/gating_checks.sv"]
+plusargs = ["+test=requests", "+test=bist"]
