@@ -15,19 +15,3 @@ craterlet,setup_slack_ns,0.135316
 craterlet,synth_cells,10234
 craterlet,timed_endpoints,20003
 craterlet,wire_length_um,1.01643e+06
-craterlet_eco1,bench_fp_latency_cycles,1096
-craterlet_eco1,bench_throughput_permille,1000
-craterlet_eco1,cell_area_um2,348062
-craterlet_eco1,core_area_um2,1.41177e+06
-craterlet_eco1,die_area_um2,3.6864e+06
-craterlet_eco1,excepted_endpoints,1328
-craterlet_eco1,exceptions,13
-craterlet_eco1,fp_latency_spread_cycles,0
-craterlet_eco1,hold_slack_ns,0.106106
-craterlet_eco1,max_delays_ns,7.5188
-craterlet_eco1,period_ns,7.5188
-craterlet_eco1,power_mw,57.5373
-craterlet_eco1,setup_slack_ns,0.135466
-craterlet_eco1,synth_cells,10741
-craterlet_eco1,timed_endpoints,20003
-craterlet_eco1,wire_length_um,1.01801e+06
