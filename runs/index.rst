@@ -142,3 +142,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 348,062
+   * - Release 1.2, first full run (release_1_2_first_run)
+     - 99a8e4c, design b2b7e08, flow 61e9ad7
+     - GDS, sign-off complete, SIGNOFF FAIL on setup, one slew and the logic-power goal (21.637 mW against 20.49)
+     - -0.127 (signoff, extracted)
+     - -0.229
+     - +0.066
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 347,525

@@ -1,17 +1,18 @@
 name,figure,value
 craterlet,bench_fp_latency_cycles,1096
 craterlet,bench_throughput_permille,1000
-craterlet,cell_area_um2,348062
+craterlet,cell_area_um2,347525
 craterlet,core_area_um2,1.41177e+06
 craterlet,die_area_um2,3.6864e+06
-craterlet,excepted_endpoints,1328
+craterlet,excepted_endpoints,672
 craterlet,exceptions,13
 craterlet,fp_latency_spread_cycles,0
-craterlet,hold_slack_ns,0.106136
+craterlet,hold_slack_ns,0.065931
+craterlet,logic_power_mw,21.6373
 craterlet,max_delays_ns,7.5188
 craterlet,period_ns,7.5188
-craterlet,power_mw,57.5361
-craterlet,setup_slack_ns,0.135316
-craterlet,synth_cells,10234
-craterlet,timed_endpoints,20003
-craterlet,wire_length_um,1.01643e+06
+craterlet,power_mw,76.2757
+craterlet,setup_slack_ns,-0.127381
+craterlet,synth_cells,8313
+craterlet,timed_endpoints,20708
+craterlet,wire_length_um,1.24995e+06

@@ -20,9 +20,24 @@ design. It holds release 1.1's function, and release 1.2 adds register clock
 gating to it for lower core power at the same clocks, in a new layout with
 1.0's ports, pad map, die, core, keep-out, monitor sites, macro column and
 supply grid (specification, Revision 1.2). Software cannot tell 1.2 from 1.1.
-The power check now measures the peak of the workload, the bank copy after a
-mixed-order commit, with the macros' access energy counted in simulation. No
-1.2 layout has been signed off yet, and the figures below are 1.1's and 1.0's.
+The power check now reads the peak of the workload, the bank copy after a
+mixed-order commit, with the macros' access energy counted in simulation
+(runs/power_baseline.rst).
+
+Release 1.2 is **not signed off**. Its first full run
+(runs/release_1_2_first_run.rst, design b2b7e08, flow 61e9ad7, sign-off at
+99a8e4c) ended in SIGNOFF FAIL, and each miss stands in signoff/pending:
+
+| Target | Required | 1.2 first run | 1.1 on the same basis | State |
+| --- | --- | --- | --- | --- |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 21.638 mW, 20.8% below | 27.320 mW | open |
+| Setup, every mode and corner, extracted | no negative slack | -0.127 ns in func and bist, slow, 3 endpoints | +0.135 ns | open |
+| Slew | kit and sign-off limits | one SRAM enable pin 0.659 ns against 0.595 ns | met | open |
+| Hold, every mode and corner | no negative slack | met | met | met |
+| Static drop at the peak power | 1.6% per rail | 0.72% and 0.55% at the peak, 0.796% and 0.675% during BIST | 0.673% and 0.732%, 0.795% and 0.765% during BIST | met |
+| Equivalence, crossings, LVS, antenna, gate-level simulation | clean | passed | passed | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, mutants passed with the gating checks | passed | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.698 ns on core_clk, 1.456 ns on bus_clk (own report) | | open |
 
 Releases 1.0 and 1.1 are rebuilt from their release commits by `make
 release-1.0` and `make release-1.1`, each in a folder of its own under
