@@ -214,7 +214,7 @@ proc report_group_slack {file {corner ""} {delay max}} {
 
 # power by group at one corner with the default activity, and the cell area
 proc power_and_area {corner} {
-    tee -quiet -variable text [list report_power -corner $corner]
+    tee -quiet -variable text [list report_power -corner $corner -digits 6]
     set figures [dict create]
     foreach group {Sequential Combinational Clock Macro Pad Total} {
         if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> watts]} {

@@ -1,6 +1,7 @@
 source flow/common.tcl
 load_stage_corners $build_dir/5_8_spares.odb
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_layer_adjustments {
@@ -36,6 +37,62 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_c
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+
+# clock leaves over the fanout limit
+# an antenna diode counts as a load, so a clock buffer that one takes past the
+# fanout limit gets a twin on the same input net, which takes the diodes and
+# the half of the other loads farther east
+set twins [open $report_dir/global_route_clock_twins.tsv w]
+puts $twins "buffer\tloads\ttwin_loads"
+global_route -start_incremental
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= $cts_max_fanout} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    set upstream [llength [lmap iterm [[$input getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$upstream >= $cts_max_fanout} {
+        error "[$buffer getName] drives [llength $loads] loads, and its input net has $upstream loads already"
+    }
+    set diodes {}
+    set others {}
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+            lappend diodes $iterm
+        } else {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend others [list $x $iterm]
+        }
+    }
+    set others [lmap entry [lsort -integer -index 0 $others] {lindex $entry 1}]
+    set moved [concat $diodes [lrange $others [expr {[llength $others] / 2}] end]]
+
+    set twin [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_twin]
+    $twin setOrient [$buffer getOrient]
+    $twin setLocation {*}[$buffer getLocation]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    set twin_net [odb::dbNet_create $block [$net getName]_twin]
+    $twin_net setSigType CLOCK
+    [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    puts $twins "[$buffer getName]\t[llength $loads]\t[llength $moved]"
+}
+close $twins
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_twins.rpt
+
+# jumpers only from here, so that no diode loads a clock net again
+repair_antennas $antenna_diode -jumper_only -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $report_dir/global_route_antennas.txt
 global_connect

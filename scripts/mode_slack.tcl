@@ -8,7 +8,11 @@ if {$mode eq "shift"} {
 set ::clock_tree_built 1
 load_stage_corners $::env(SLACK_INPUT)
 set_propagated_clock [all_clocks]
-if {[grt::have_routes]} {
+if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
+    set spef_base [file rootname $::env(SLACK_SPEF)]
+    read_spef -corner slow ${spef_base}_max.spef
+    read_spef -corner fast ${spef_base}_min.spef
+} elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

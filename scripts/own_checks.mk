@@ -125,12 +125,15 @@ check-release-floorplan-bad:
 	BUILD_DIR=$(OWN_BAD) $(TREE_OPENROAD) -db $(FINAL_ODB) tests/cases/move_macro.tcl > $(OWN_BAD)/release_moved_macro.log 2>&1
 	$(call expect_failure,release_moved_macro_check,macro,$(OWN_OPENROAD) scripts/floorplan_reference.py --odb $(OWN_BAD)/bad_moved_macro.odb --reference $(RELEASE_FLOORPLAN))
 
-# setup and hold of one database in each mode at both corners, on global
-# routes where the database has them
+# setup and hold of one database in each mode at both corners, on its
+# extracted parasitics where SLACK_SPEF names them (the max and min files
+# beside it are read), else on global routes where the database has them
 SLACK_ODB ?= $(BUILD_DIR)/6_1_global_route.odb
+SLACK_SPEF ?=
 
 stage-slack:
 	for mode in func shift; do \
-		SLACK_MODE=$$mode SLACK_INPUT=$(SLACK_ODB) SLACK_OUT=$(BUILD_DIR)/reports/$(notdir $(basename $(SLACK_ODB)))_$$mode \
+		SLACK_MODE=$$mode SLACK_INPUT=$(SLACK_ODB) SLACK_SPEF=$(SLACK_SPEF) \
+			SLACK_OUT=$(BUILD_DIR)/reports/$(notdir $(basename $(SLACK_ODB)))_$$mode \
 			$(TREE_OPENROAD) scripts/mode_slack.tcl > $(BUILD_DIR)/logs/stage_slack_$$mode.log 2>&1 || exit 1; \
 	done
