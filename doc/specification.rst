@@ -688,5 +688,8 @@ its flops. Each gate is placed with its group, and the insertion delay of
 gated and ungated sinks of one domain is balanced within that domain's skew
 target. The flow then recovers power by downsizing cells on paths with
 positive slack after the clock trees and after routing. The spare mix gains
-one ``sg13g2_dfrbp_1`` in every cluster, with its clock and inputs tied, so a
-later metal change can add state.
+one ``sg13g2_dfrbp_1`` in every cluster, with its clock, data and reset tied
+low, so a later metal change can add state. Because the gated netlist has
+fewer cells, a cluster now holds one gate of each of the eight kinds and the
+flop, 360 gates and 45 flops in 45 clusters, 2.48% of the instances with the
+farthest cell 136.2 um from a cluster (first 1.2 run).
