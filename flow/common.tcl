@@ -269,3 +269,46 @@ proc report_worst_paths {file} {
     }
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $file
 }
+
+# a macro input whose edge at the slow corner is slower than the target gets
+# a buffer of its own at the pin: the SRAM's inputs allow a far slower edge
+# than a long wire into them leaves the driver, while the repair judges the
+# driver's edge; each buffered pin is reported
+proc buffer_macro_inputs {prefix file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $file w]
+    puts $report "pin\tslew_ns\tbuffer"
+    set index 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins $name]
+            if {[llength [get_property $pin clocks]] > 0} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $::macro_input_slew_target} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set buffer ${prefix}_$index
+            insert_buffer -buffer_cell $::macro_input_buffer -net [$net getName] -load_pins $pin \
+                -location [list $x $y] -buffer_name $buffer -net_name ${buffer}_out
+            puts $report [format "%s\t%.3f\t%s" $name $slew $buffer]
+            incr index
+        }
+    }
+    close $report
+    puts "$index macro inputs buffered, listed in $file"
+    return $index
+}

@@ -16,7 +16,8 @@ foreach macro $macros {
 
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
+    -sink_clustering_buffer $cts_sink_buffer {*}$cts_dummy_load -repair_clock_nets
 
 # a register far from its branch gets a slow edge at the typical corner, so
 # long clock wires get a buffer
@@ -88,9 +89,10 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set targets [dict map {domain pins} $ungated {mean_arrival $pins}]
 
-set balance [open $report_dir/cts_gate_balance.tsv w]
-puts $balance "gate\tdomain\tregisters\ttarget_ns\tbefore_ns\tbuffers\tafter_ns"
-set delay_index 0
+# the gates are balanced side by side: each round gives every branch that is
+# still early one more buffer, and one estimate serves the round, since a
+# buffer behind one gate changes no other branch's arrival
+set branches {}
 foreach gate [$block getInsts] {
     if {![is_clock_gate $gate]} {
         continue
@@ -104,29 +106,54 @@ foreach gate [$block getInsts] {
         continue
     }
     set domain [get_name $clocks]
-    set target [dict get $targets $domain]
     set before [mean_arrival $pins]
-    set arrival $before
-    set added 0.0
-    set buffers 0
-    lassign [$gate getLocation] x y
-    # one buffer at a time, until the next would overshoot by more than it
-    # leaves short
-    while {$target - $arrival > max($gate_delay_tolerance, $added / 2) && $buffers < $gate_delay_buffers_max} {
-        set net [[$gate findITerm GCLK] getNet]
-        set loads [lmap iterm [$net getITerms] {
-            expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
-        }]
-        insert_buffer -buffer_cell $gate_delay_buffer -net [$net getName] -load_pins $loads \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name gate_delay_$delay_index -net_name gate_delay_${delay_index}_out
-        incr delay_index
-        incr buffers
-        estimate_parasitics -placement
-        set last $arrival
-        set arrival [mean_arrival $pins]
-        set added [expr {$arrival - $last}]
+    # gate, domain, registers, target, arrival before, buffers, arrival, last step
+    lappend branches [list $gate $domain $pins [dict get $targets $domain] $before 0 $before 0.0]
+}
+
+set delay_index 0
+for {set round 0} {$round < $gate_delay_buffers_max} {incr round} {
+    set grown 0
+    set next {}
+    foreach branch $branches {
+        lassign $branch gate domain pins target before buffers arrival added
+        # one buffer at a time, until the next would overshoot by more than
+        # it leaves short
+        set grow [expr {$target - $arrival > max($gate_delay_tolerance, $added / 2)}]
+        if {$grow} {
+            lassign [$gate getLocation] x y
+            set net [[$gate findITerm GCLK] getNet]
+            set loads [lmap iterm [$net getITerms] {
+                expr {[$iterm isInputSignal] ? [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}
+            }]
+            insert_buffer -buffer_cell $gate_delay_buffer -net [$net getName] -load_pins $loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name gate_delay_$delay_index -net_name gate_delay_${delay_index}_out
+            incr delay_index
+            incr buffers
+            incr grown
+        }
+        lappend next [list $gate $domain $pins $target $before $buffers $arrival $added $grow]
     }
+    if {$grown == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set branches [lmap branch $next {
+        lassign $branch gate domain pins target before buffers arrival added grow
+        if {$grow} {
+            set now [mean_arrival $pins]
+            set added [expr {$now - $arrival}]
+            set arrival $now
+        }
+        list $gate $domain $pins $target $before $buffers $arrival $added
+    }]
+}
+
+set balance [open $report_dir/cts_gate_balance.tsv w]
+puts $balance "gate\tdomain\tregisters\ttarget_ns\tbefore_ns\tbuffers\tafter_ns"
+foreach branch $branches {
+    lassign $branch gate domain pins target before buffers arrival added
     puts $balance [format "%s\t%s\t%d\t%.3f\t%.3f\t%d\t%.3f" [$gate getName] $domain [llength $pins] \
         $target $before $buffers $arrival]
 }
@@ -225,6 +252,8 @@ report_clock_latency > $report_dir/cts_latency.txt
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $line_bus_ports]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_macro_inputs macro_input_cts $report_dir/cts_macro_inputs.tsv
+estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 recover_power $report_dir/cts_power_recovery.tsv $setup_margin $slew_margin $cap_margin

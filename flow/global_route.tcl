@@ -15,6 +15,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $line_bus_ports]
 repair_design -slew_margin $slew_margin -cap_margin $route_cap_margin
+buffer_macro_inputs macro_input_route $report_dir/global_route_macro_inputs.tsv
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt

@@ -27,13 +27,16 @@ set fast_libs [list \
 
 # extraction puts Metal5 at about twice the platform's capacitance, since it
 # runs between the macro straps, and the lower layers lower; the capacitances
-# are fitted to the extracted parasitics of this die, plus 10% for the max RC
-# corner, and the resistances are the platform's
+# were fitted to the extracted parasitics of this die, plus 10% for the max RC
+# corner, and the resistances are the platform's. On the first 1.2 layout the
+# nets that the global-route estimate put over 0.05 pF read 1.10 times that
+# estimate once extracted (952 nets, max RC file), so each capacitance is the
+# earlier fit times 1.10
 set layer_rc {
-    Metal2 {2.53519e-03 1.35e-04}
-    Metal3 {1.54329e-03 1.72e-04}
-    Metal4 {6.31424e-04 1.32e-04}
-    Metal5 {6.84051e-04 2.08e-04}
+    Metal2 {2.53519e-03 1.485e-04}
+    Metal3 {1.54329e-03 1.892e-04}
+    Metal4 {6.31424e-04 1.452e-04}
+    Metal5 {6.84051e-04 2.288e-04}
 }
 
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -100,6 +103,15 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
+# left to choose, the tree builder put sg13g2_buf_16 at every level and
+# dummy loads on short branches; on the first 1.2 placement, buf_8 in the
+# tree, buf_4 at the leaves and no dummy loads halved the clock power at the
+# default activity (11.33 to 5.73 mW) with the same slack after the tree's
+# repair (core_clk setup +0.066 ns, hold +0.101 ns); buf_2 leaves saved
+# 0.47 mW more and left the gated branches 0.1 ns wider apart
+set cts_tree_buffer sg13g2_buf_8
+set cts_sink_buffer sg13g2_buf_4
+set cts_dummy_load -dont_use_dummy_load
 set cts_max_wire 400
 set cts_max_fanout 8
 set clock_domains {core_clk bus_clk spi_clk}
@@ -113,6 +125,12 @@ set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
 set macro_clock_lead 1.0
 set macro_tap_delay 0.15
+# the SRAM's Liberty allows a 0.5952 ns edge on its inputs at the slow corner;
+# in the first 1.2 run the repair left one SRAM's A_MEN at 0.66 ns behind a
+# 100 um wire, since it judged the driver's edge (0.49 ns), so every macro
+# input over this target gets a buffer at the pin after each repair
+set macro_input_slew_target 0.45
+set macro_input_buffer sg13g2_buf_4
 set hold_margin 0.1
 set shift_sdc constraints/shift.sdc
 set shift_hold_margin 0.2
