@@ -18,7 +18,7 @@ STAGE := flow/stage.sh
 COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILE)
 
 .PHONY: synth floorplan scan pdn global_place resize scan_stitch detail_place place picture slack-compare \
-	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco final gds layout_picture signoff \
+	cts shift_hold line_hold spares global_route decap detail_route route eco_shift eco eco_round2 final gds layout_picture signoff \
 	signoff-craterlet own-checks \
 	flow-checks check-floorplan check-floorplan-bad ci-flow clean-flow
 
@@ -101,23 +101,29 @@ detail_route: decap
 route: detail_route
 
 # the last timing misses are mended on the routed design with extracted
-# parasitics: shift-mode hold first, then functional setup and hold
-# (arguments: stage, mode, input without .odb, output, further inputs)
+# parasitics: shift-mode hold first, then functional setup and hold twice,
+# because the cells that the first functional round adds are estimated from
+# global routes, which read up to 70% under extraction in the crowded FIFO
+# read multiplexers, so the second round repairs what their routing left
+# (arguments: stage, mode, input without .odb, output, round name, further inputs)
 define eco_stage
-@$(STAGE) $(1) "flow/extract.tcl flow/eco.tcl $(COMMON) $(5) $(3).odb" \
+@$(STAGE) $(1) "flow/extract.tcl flow/eco.tcl $(COMMON) $(6) $(3).odb" \
 	bash -c "EXTRACT_INPUT=$(3).odb EXTRACT_SPEF=$(3).spef $(OPENROAD) flow/extract.tcl \
-	&& ECO_MODE=$(2) ECO_INPUT=$(3).odb ECO_SPEF=$(3).spef ECO_OUTPUT=$(4) $(OPENROAD) flow/eco.tcl"
+	&& ECO_MODE=$(2) ECO_NAME=$(5) ECO_INPUT=$(3).odb ECO_SPEF=$(3).spef ECO_OUTPUT=$(4) $(OPENROAD) flow/eco.tcl"
 endef
 
 eco_shift: detail_route
-	$(call eco_stage,eco_shift,shift,$(BUILD_DIR)/6_3_detail_route,$(BUILD_DIR)/6_4_eco_shift.odb,constraints/shift.sdc)
+	$(call eco_stage,eco_shift,shift,$(BUILD_DIR)/6_3_detail_route,$(BUILD_DIR)/6_4_eco_shift.odb,eco_shift,constraints/shift.sdc)
 
 eco: eco_shift
-	$(call eco_stage,eco,func,$(BUILD_DIR)/6_4_eco_shift,$(BUILD_DIR)/6_5_eco.odb)
+	$(call eco_stage,eco,func,$(BUILD_DIR)/6_4_eco_shift,$(BUILD_DIR)/6_5_eco.odb,eco_func)
+
+eco_round2: eco
+	$(call eco_stage,eco_round2,func,$(BUILD_DIR)/6_5_eco,$(BUILD_DIR)/6_6_eco_round2.odb,eco_func2)
 
 # filler, netlists, parasitics and the stream
-final: eco
-	@$(STAGE) final "flow/final.tcl $(COMMON) $(BUILD_DIR)/6_5_eco.odb" \
+final: eco_round2
+	@$(STAGE) final "flow/final.tcl $(COMMON) $(BUILD_DIR)/6_6_eco_round2.odb" \
 		$(OPENROAD) flow/final.tcl
 
 gds: final

@@ -3,6 +3,8 @@ source flow/common.tcl
 # the last misses are mended on the routed design with extracted parasitics,
 # one mode a session, because each mode has its own constraints
 set mode $::env(ECO_MODE)
+# the round's name goes on its reports and on the cells that it adds
+set eco_name $::env(ECO_NAME)
 if {$mode eq "shift"} {
     set ::env(SDC_FILE) $shift_sdc
     set ::clock_tree_built 1
@@ -38,8 +40,8 @@ set eco_hold_margin 0.05
 # every other cell held the legalizer needs free sites within reach, so the
 # decap goes from a wider margin than the cell itself needs
 set eco_decap_room 10.0
-report_group_slack $report_dir/eco_${mode}_before_slow.tsv slow
-report_group_slack $report_dir/eco_${mode}_before_hold_fast.tsv fast min
+report_group_slack $report_dir/${eco_name}_before_slow.tsv slow
+report_group_slack $report_dir/${eco_name}_before_hold_fast.tsv fast min
 
 proc net_pins {net} {
     lsort [lmap iterm [$net getITerms] {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
@@ -121,6 +123,7 @@ global_route -start_incremental
 # slew and capacitance keep the flow's margins, so that a diode added below
 # does not push a long net over its limit
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+buffer_macro_inputs macro_input_$eco_name $report_dir/${eco_name}_macro_inputs.tsv
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -skip_gate_cloning
@@ -141,7 +144,7 @@ proc wire_capacitance {net} {
 }
 set repaired_nets 0
 set without_wire 0
-set parasitics [open $report_dir/eco_${mode}_parasitics.tsv w]
+set parasitics [open $report_dir/${eco_name}_parasitics.tsv w]
 puts $parasitics "net\tpins\twire_pf_slow"
 foreach net [$block getNets] {
     if {[$net isSpecial] || ([dict exists $nets_before [$net getName]]
@@ -199,7 +202,7 @@ foreach name [dict keys $rerouted] {
 global_route -end_incremental
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set drc_report $report_dir/eco_${mode}_drc.rpt
+set drc_report $report_dir/${eco_name}_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 set violations [router_violations $drc_report]
@@ -213,7 +216,7 @@ set eco_antenna_rounds 3
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
-    set antenna_report $report_dir/eco_${mode}_antennas_round$round.txt
+    set antenna_report $report_dir/${eco_name}_antennas_round$round.txt
     set violating_nets [check_antennas -report_file $antenna_report]
     if {$violating_nets == 0} {
         break
@@ -246,9 +249,9 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
             if {$gate eq "NULL"} {
                 error "no instance for $pin_name from $antenna_report"
             }
-            set diode [odb::dbInst_create $block $diode_master eco_${mode}_diode_[incr diodes]]
+            set diode [odb::dbInst_create $block $diode_master ${eco_name}_diode_[incr diodes]]
             if {$diode eq "NULL"} {
-                error "cannot add diode eco_${mode}_diode_$diodes"
+                error "cannot add diode ${eco_name}_diode_$diodes"
             }
             set box [$gate getBBox]
             $diode setOrient [$gate getOrient]
@@ -269,10 +272,10 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     detailed_route {*}$route_args
     set violations [router_violations $drc_report]
 }
-set antenna_nets [check_antennas -report_file $report_dir/eco_${mode}_antennas.txt]
+set antenna_nets [check_antennas -report_file $report_dir/${eco_name}_antennas.txt]
 global_connect
 
-set report [open $report_dir/eco_$mode.txt w]
+set report [open $report_dir/$eco_name.txt w]
 puts $report "changed_cells [llength $changed]"
 puts $report "repaired_nets $repaired_nets"
 puts $report "repaired_nets_without_wire_capacitance $without_wire"
@@ -282,6 +285,6 @@ puts $report "antenna_diodes $diodes"
 puts $report "antenna_nets_left $antenna_nets"
 puts $report "router_violations $violations"
 close $report
-puts [exec cat $report_dir/eco_$mode.txt]
+puts [exec cat $report_dir/$eco_name.txt]
 
 write_db $::env(ECO_OUTPUT)

@@ -1,5 +1,5 @@
 source flow/common.tcl
-load_stage $build_dir/6_5_eco.odb
+load_stage $build_dir/6_6_eco_round2.odb
 set_propagated_clock [all_clocks]
 
 # plain filler after routing, since decap cells beside wires can break M1.b
