@@ -686,7 +686,12 @@ hold 1,322 of the 2,613 flops, and the line clock gate stays as in 1.0.
 The clock trees are built to the gates' clock pins and on from each gate to
 its flops. Each gate is placed with its group, and the insertion delay of
 gated and ungated sinks of one domain is balanced within that domain's skew
-target. The flow then recovers power by downsizing cells on paths with
+target: a gated branch that arrives early gets delay buffers between its gate
+and its flops, where they switch only while the gate is open. The roots of the
+trees and of the gated branches, and one branch level below each gate, are
+``sg13g2_buf_16``; the other branch levels are ``sg13g2_buf_8`` and the
+leaves ``sg13g2_buf_4``, each driving at most eight clock pins. The trees
+have no dummy loads. The flow then recovers power by downsizing cells on paths with
 positive slack after the clock trees and after routing. The spare mix gains
 one ``sg13g2_dfrbp_1`` in every cluster, with its clock, data and reset tied
 low, so a later metal change can add state. Because the gated netlist has
