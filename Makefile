@@ -118,8 +118,23 @@ eco_shift: detail_route
 eco: eco_shift
 	$(call eco_stage,eco,func,$(BUILD_DIR)/6_4_eco_shift,$(BUILD_DIR)/6_5_eco.odb,eco_func)
 
+# the second functional round repairs only where the first one's routed and
+# extracted result still misses (flow/eco_check.tcl exits with 10), and
+# otherwise passes the database on unchanged: a round on a database that the
+# first round resized stopped once with RSZ-0074, a global route of a resized
+# cell's net that no longer reached its pin
+ECO_ROUND2 := ECO_MODE=func ECO_NAME=eco_func2 ECO_INPUT=$(BUILD_DIR)/6_5_eco.odb ECO_SPEF=$(BUILD_DIR)/6_5_eco.spef \
+	ECO_OUTPUT=$(BUILD_DIR)/6_6_eco_round2.odb
+
 eco_round2: eco
-	$(call eco_stage,eco_round2,func,$(BUILD_DIR)/6_5_eco,$(BUILD_DIR)/6_6_eco_round2.odb,eco_func2)
+	@$(STAGE) eco_round2 "flow/extract.tcl flow/eco_check.tcl flow/eco.tcl $(COMMON) $(BUILD_DIR)/6_5_eco.odb" \
+		bash -c "EXTRACT_INPUT=$(BUILD_DIR)/6_5_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/6_5_eco.spef $(OPENROAD) flow/extract.tcl \
+		&& { status=0; $(ECO_ROUND2) $(OPENROAD) flow/eco_check.tcl || status=\$$?; \
+		case \$$status in \
+			0) cp $(BUILD_DIR)/6_5_eco.odb $(BUILD_DIR)/6_6_eco_round2.odb;; \
+			10) $(ECO_ROUND2) $(OPENROAD) flow/eco.tcl;; \
+			*) exit \$$status;; \
+		esac; }"
 
 # filler, netlists, parasitics and the stream
 final: eco_round2
