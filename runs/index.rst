@@ -151,3 +151,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 347,525
+   * - Release 1.2, release run from a clean checkout (release_1_2_release_run)
+     - f803ed2
+     - GDS, sign-off complete, SIGNOFF FAIL on the port-register skew of bus_clk (0.691 ns against 0.5), routing tool item open; logic power 16.284 mW
+     - +0.046 (signoff, extracted)
+     - 0
+     - +0.034
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 327,214

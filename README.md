@@ -8,7 +8,7 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Release 1.1 routed layout](runs/craterlet_eco1_routed.png)
+![Release 1.2 routed layout, release run](runs/craterlet_1_2_release_run.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -24,20 +24,27 @@ The power check now reads the peak of the workload, the bank copy after a
 mixed-order commit, with the macros' access energy counted in simulation
 (runs/power_baseline.rst).
 
-Release 1.2 is **not signed off**. Its first full run
-(runs/release_1_2_first_run.rst, design b2b7e08, flow 61e9ad7, sign-off at
-99a8e4c) ended in SIGNOFF FAIL, and each miss stands in signoff/pending:
+Release 1.2 is **not signed off**. Its release run, `make signoff` from a
+clean checkout of f803ed2 with an empty build folder
+(runs/release_1_2_release_run.rst), ended in SIGNOFF FAIL on one check, the
+port-register skew of `bus_clk`, beside the routing tool item; each miss
+stands in signoff/pending. Figures below are from that run unless named.
 
-| Target | Required | 1.2 first run | 1.1 on the same basis | State |
+| Target | Required | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
 | --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 21.638 mW, 20.8% below | 27.320 mW | open |
-| Setup, every mode and corner, extracted | no negative slack | -0.127 ns in func and bist, slow, 3 endpoints | +0.135 ns | open |
-| Slew | kit and sign-off limits | one SRAM enable pin 0.659 ns against 0.595 ns | met | open |
-| Hold, every mode and corner | no negative slack | met | met | met |
-| Static drop at the peak power | 1.6% per rail | 0.72% and 0.55% at the peak, 0.796% and 0.675% during BIST | 0.673% and 0.732%, 0.795% and 0.765% during BIST | met |
-| Equivalence, crossings, LVS, antenna, gate-level simulation | clean | passed | passed | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, mutants passed with the gating checks | passed | met |
-| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.698 ns on core_clk, 1.456 ns on bus_clk (own report) | | open |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.284 mW, 40.4% below (first 1.2 run 21.638 mW) | 27.320 mW (power baseline; 1.1 rebuilt in this checkout gave 81.955 mW in all again) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.046 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.034 ns | +0.106 ns | met |
+| Port-register skew, slow corner | within 0.5 ns of the domain's mean | bus_clk 0.691 ns in func and bist (22 of 34 registers over); met at typical and fast | met | open |
+| Static drop at the peak power | 1.6% per rail | 0.550% on VDD, 0.478% on VSS | 0.673% and 0.732% | met |
+| Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, passed | passed | met |
+| Spares, decap | 2% within 150 um, 70% | 2.52%, farthest 136.2 um; 77.7% | 2.20%, 78.0% | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 1.041 ns on core_clk, 2.320 ns on bus_clk (own report) | | open |
+
+Not yet run on the 1.2 layout: `make views`, the merge base with the kit's
+flat DRC deck, `make board-outputs`, `make monitor-density` and
+`make own-checks-bad`.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits by `make
 release-1.0` and `make release-1.1`, each in a folder of its own under
