@@ -143,6 +143,6 @@ target of 0.6 ns is missed too (core_clk 1.041 ns, bus_clk 2.320 ns).
 
 Not run on this layout: ``make views``, the merge base and the kit's flat DRC
 deck on it, ``make board-outputs``, ``make monitor-density`` and ``make
-own-checks-bad``. CI was not run at this commit in this session.
+own-checks-bad``. CI had not run on this commit when this record was written.
 
 The routed layout is ``runs/craterlet_1_2_release_run.png``.
