@@ -62,6 +62,8 @@ A second full run of 84a09f0 before this one stopped in its second ECO round
 (RSZ-0074 on a stale global route after the first round had already met
 setup and hold); f803ed2 runs that round only where the first misses, and
 this run's check passed the first round's database on (``eco_round2`` 12 s).
+That second run was resumed at f803ed2 and reached sign-off, but the machine
+was replaced before its sign-off finished, so it gave no verdict.
 
 Stages
 ------

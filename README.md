@@ -32,7 +32,7 @@ stands in signoff/pending. Figures below are from that run unless named.
 
 | Target | Required | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
 | --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.284 mW, 40.4% below (first 1.2 run 21.638 mW) | 27.320 mW (power baseline; 1.1 rebuilt in this checkout gave 81.955 mW in all again) | met |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.284 mW, 40.4% below (first 1.2 run 21.638 mW) | 27.320 mW (power baseline; `make power-baseline` on 1.1 rebuilt by `make release-1.1` in the release run's checkout gave 81.955 mW in all again) | met |
 | Setup, every mode and corner, extracted | no negative slack | +0.046 ns | +0.135 ns | met |
 | Hold, every mode and corner | no negative slack | +0.034 ns | +0.106 ns | met |
 | Port-register skew, slow corner | within 0.5 ns of the domain's mean | bus_clk 0.691 ns in func and bist (22 of 34 registers over); met at typical and fast | met | open |
