@@ -686,8 +686,18 @@ hold 1,322 of the 2,613 flops, and the line clock gate stays as in 1.0.
 The clock trees are built to the gates' clock pins and on from each gate to
 its flops. Each gate is placed with its group, and the insertion delay of
 gated and ungated sinks of one domain is balanced within that domain's skew
-target: a gated branch that arrives early gets delay buffers between its gate
-and its flops, where they switch only while the gate is open. The roots of the
+target. A gated branch that arrives early gets delay buffers between its gate
+and its flops, where they switch only while the gate is open. A gate whose
+loads lie more than 30 um away gets an ``sg13g2_buf_8`` at its output, because
+a FIFO word's 18 flops spread over up to 500 um and the root buffer of its
+branch can be legalized hundreds of microns from the gate, which is the
+weakest driver in the tree. In ``bus_clk`` 84% of the flops sit behind gates
+and reach them late, so the ungated flops on each leaf net get
+``sg13g2_buf_4`` delay buffers of their own until they arrive 0.35 ns after
+the domain's mean at the tree stage's estimate. That offset is the amount by
+which extraction moved the domain's mean beyond that estimate in the first
+release run, and it keeps the port registers within sign-off's 0.5 ns of the
+mean arrival. The roots of the
 trees and of the gated branches, and one branch level below each gate, are
 ``sg13g2_buf_16``; the other branch levels are ``sg13g2_buf_8`` and the
 leaves ``sg13g2_buf_4``, each driving at most eight clock pins. The trees

@@ -159,6 +159,103 @@ foreach branch $branches {
 }
 close $balance
 
+# ungated leaves
+# in a domain whose gated branches are late, the registers at its ports
+# come early against the mean arrival of all its registers, from which port
+# budgets count, so the ungated registers of such a domain on each leaf net
+# get buffers of their own, one a round, until their mean arrival reaches
+# the domain's mean plus an offset. A leaf can also carry lock-up latches or
+# gate clock pins, which stay on it. The offset is the gap by which the
+# gated registers' mean arrival here falls short of its value after routing
+# and extraction (the ungated registers' mean arrival changes little between
+# the two)
+proc domain_registers {domain} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        foreach clock [get_property $pin clocks] {
+            if {[get_name $clock] eq $domain} {
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+set ungated_leaves {}
+foreach domain $ungated_balance_clocks {
+    if {![dict exists $ungated $domain]} {
+        error "ungated_balance_clocks names $domain, which clocks no ungated register"
+    }
+    set target [expr {[mean_arrival [domain_registers $domain]] + [dict get $ungated_balance_offset $domain]}]
+    set leaves [dict create]
+    foreach pin [dict get $ungated $domain] {
+        set driver [net_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+            dict lappend leaves [[$driver getInst] getName] $pin
+        }
+    }
+    dict for {leaf pins} $leaves {
+        set before [mean_arrival $pins]
+        # leaf, domain, registers, target, arrival before, buffers, arrival, last step
+        lappend ungated_leaves [list $leaf $domain $pins $target $before 0 $before 0.0]
+    }
+}
+
+set ungated_index 0
+for {set round 0} {$round < $gate_delay_buffers_max} {incr round} {
+    set grown 0
+    set next {}
+    foreach leaf $ungated_leaves {
+        lassign $leaf driver domain pins target before buffers arrival added
+        set grow [expr {$target - $arrival > max($gate_delay_tolerance, $added / 2)}]
+        if {$grow} {
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            set xs {}
+            set ys {}
+            foreach pin $pins {
+                lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+            insert_buffer -buffer_cell $gate_delay_buffer -net [$net getName] -load_pins $pins \
+                -location [list $x $y] \
+                -buffer_name ungated_delay_$ungated_index -net_name ungated_delay_${ungated_index}_out
+            incr ungated_index
+            incr buffers
+            incr grown
+        }
+        lappend next [list $driver $domain $pins $target $before $buffers $arrival $added $grow]
+    }
+    if {$grown == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set ungated_leaves [lmap leaf $next {
+        lassign $leaf driver domain pins target before buffers arrival added grow
+        if {$grow} {
+            set now [mean_arrival $pins]
+            set added [expr {$now - $arrival}]
+            set arrival $now
+        }
+        list $driver $domain $pins $target $before $buffers $arrival $added
+    }]
+}
+
+set balance [open $report_dir/cts_ungated_balance.tsv w]
+puts $balance "leaf_driver\tdomain\tregisters\ttarget_ns\tbefore_ns\tbuffers\tafter_ns"
+foreach leaf $ungated_leaves {
+    lassign $leaf driver domain pins target before buffers arrival added
+    puts $balance [format "%s\t%s\t%d\t%.3f\t%.3f\t%d\t%.3f" $driver $domain [llength $pins] \
+        $target $before $buffers $arrival]
+}
+close $balance
+
 # every buffer output of the core clock tree, from the pad onwards
 set tree_outputs {}
 set front [list [[lindex [pad_pin $macro_clock_port p2c] 1] getNet]]
@@ -235,6 +332,48 @@ foreach macro $macros {
     incr index
 }
 close $taps
+detailed_placement
+
+# gate outputs
+# the tree builder puts a gated branch's root buffer at the centre of the
+# gate's registers, a FIFO word's 18 registers spread up to 500 um, and where
+# that centre falls on a macro, legalization carries the buffer up to 335 um
+# from its gate. The gate (sg13g2_slgcp_1, the weakest driver on the tree)
+# then drove up to 0.22 pF of wire with a 1.1 ns edge and made its branch the
+# latest of bus_clk, so a buffer goes right at the output of each gate whose
+# loads lie farther away than gate_output_reach
+estimate_parasitics -placement
+set gate_output_index 0
+foreach gate [$block getInsts] {
+    if {![is_clock_gate $gate]} {
+        continue
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set loads {}
+    set reach 0
+    set pad 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pad [expr {$pad || [[[$iterm getInst] getMaster] isPad]}]
+            lassign [[$iterm getInst] getLocation] x y
+            set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    # the line clock's gate drives its pad, which the line bus is balanced to
+    if {$pad || $reach <= $gate_output_reach * $dbu} {
+        continue
+    }
+    insert_buffer -buffer_cell $gate_output_buffer -net [$net getName] -load_pins $loads \
+        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+        -buffer_name gate_output_$gate_output_index -net_name gate_output_${gate_output_index}_out
+    incr gate_output_index
+}
+puts "gate outputs: $gate_output_index buffers"
 detailed_placement
 
 # port budgets count from the propagated clocks once the tree exists

@@ -69,12 +69,13 @@ proc remove_decap_near {inst room} {
     return $removed
 }
 
-# legalizes the given cells with every other placed cell held
-proc place_only {cells} {
-    set moving [dict create]
-    foreach inst $cells {
-        dict set moving $inst 1
-    }
+# legalizes the given cells with every other placed cell held; where that
+# fails (DPL-0036, seen once on a repeater in a full channel beside the
+# ungated clock leaves' delay buffers), the decap goes from three times the
+# room, and then the logic cells within the room move too, clock-tree cells
+# and registers aside, so that each step frees more sites than the one before
+# (the moved cells' nets are routed again with the rest)
+proc legalize_holding_others {moving} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
         set status [$inst getPlacementStatus]
@@ -83,9 +84,71 @@ proc place_only {cells} {
             lappend locked [list $inst $status]
         }
     }
-    detailed_placement
+    set failed [catch {detailed_placement} message]
     foreach entry $locked {
         [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    if {$failed} {
+        puts "legalization failed: $message"
+    }
+    return [expr {!$failed}]
+}
+
+proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc place_only {cells room {free_neighbours 1}} {
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving $inst 1
+    }
+    if {[legalize_holding_others $moving]} {
+        check_placement -verbose
+        return
+    }
+    set removed 0
+    foreach inst $cells {
+        incr removed [remove_decap_near $inst [expr {3 * $room}]]
+    }
+    puts "legalization step 2: $removed decap cells removed within [expr {3 * $room}] database units"
+    if {[legalize_holding_others $moving]} {
+        check_placement -verbose
+        return
+    }
+    if {!$free_neighbours} {
+        error "the ECO's cells could not be legalized with the decap within [expr {3 * $room}] database units removed"
+    }
+    set boxes [lmap inst $cells {
+        set box [$inst getBBox]
+        list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+            [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]
+    }]
+    set freed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $moving $inst] || [$inst getPlacementStatus] ne "PLACED"
+            || [[$inst getMaster] isBlock] || [on_clock_net $inst]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area left bottom right top
+            if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+                dict set moving $inst 1
+                incr freed
+                break
+            }
+        }
+    }
+    puts "legalization step 3: $freed neighbouring logic cells free to move"
+    if {![legalize_holding_others $moving]} {
+        error "the ECO's cells could not be legalized"
     }
     check_placement -verbose
 }
@@ -171,7 +234,7 @@ set removed_decap 0
 foreach inst $changed {
     incr removed_decap [remove_decap_near $inst $room]
 }
-place_only $changed
+place_only $changed $room
 
 # every net whose pins changed, moved or are new is routed again
 set rerouted {}
@@ -266,7 +329,8 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
             odb::dbWire_destroy $wire
         }
     }
-    place_only $new_diodes
+    # the diodes' round reroutes only the diodes' nets, so no other cell moves
+    place_only $new_diodes $room 0
     global_route -end_incremental
 
     detailed_route {*}$route_args

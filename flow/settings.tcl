@@ -116,10 +116,20 @@ set cts_max_wire 400
 set cts_max_fanout 8
 set clock_domains {core_clk bus_clk spi_clk}
 set clock_gate_cells {sg13g2_slgcp_* sg13g2_lgcp_*}
+set gate_output_buffer sg13g2_buf_8
+set gate_output_reach 30.0
 set gate_delay_buffer sg13g2_buf_4
 set gate_delay_tolerance 0.05
 set gate_delay_buffers_max 8
 set clock_skew_target 0.6
+# bus_clk's 576 gated ingress flops reach their clock pins after its 110
+# ungated ones (1.2 release run at f803ed2, slow corner: means 3.223 and
+# 2.551 ns), so its port registers missed sign-off's 0.5 ns port skew
+# (0.691 ns); the ungated flops are delayed to the domain's mean arrival plus
+# the offset. In that run the domain's mean was 2.766 ns at the tree stage's
+# estimate and 3.115 ns extracted, while the ungated mean read 2.55 ns at both
+set ungated_balance_clocks {bus_clk}
+set ungated_balance_offset {bus_clk 0.35}
 set macro_clock_port core_clk
 set macro_clock_pins {A_CLK A_BIST_CLK}
 set macro_clock_buffer sg13g2_buf_8
