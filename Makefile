@@ -218,3 +218,4 @@ include scripts/views.mk
 include scripts/ci.mk
 include scripts/release.mk
 include scripts/power_basis.mk
+include scripts/gating_trial.mk

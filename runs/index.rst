@@ -160,3 +160,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 327,214
+   * - Gating trial, 1.1 function against 1.2 through one flow (gating_trial)
+     - flow of 6770cfc with the ungated-leaf balancing step, ungated RTL of d0cbe28
+     - tree stage; logic power 25.130 mW ungated, 18.966 mW gated (typical, peak window, placement parasitics; combinational part estimated)
+     - +0.066 (gated, tree stage, estimated)
+     - 0
+     - +0.101
+     - not routed
+     - not run
+     - 283,484 (gated, tree stage)
