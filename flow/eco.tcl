@@ -13,6 +13,19 @@ if {$mode eq "shift"} {
 load_stage_corners $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
 
+# the second functional round reads a database on which the first round
+# resized cells without routing their nets globally again, and the resizer
+# stopped on such a net (RSZ-0074, a route to 3 of its 4 pins), so that
+# round routes every net globally afresh; the wires stay as they are
+set eco_fresh_global_routes {eco_func2}
+if {$eco_name in $eco_fresh_global_routes} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_iterations 100
+}
+
 # the global-route estimate comes first, because it replaces every net's
 # parasitics; it makes the global route the source from which the repair
 # estimates each net that it creates or changes, while the extracted
