@@ -13,24 +13,39 @@ if {$mode eq "shift"} {
 load_stage_corners $::env(ECO_INPUT)
 set_propagated_clock [all_clocks]
 
-# the second functional round reads a database on which the first round
-# resized cells without routing their nets globally again, and the resizer
-# stopped on such a net (RSZ-0074, a route to 3 of its 4 pins), so that
-# round routes every net globally afresh; the wires stay as they are
-set eco_fresh_global_routes {eco_func2}
-if {$eco_name in $eco_fresh_global_routes} {
+# the global-route estimate comes first, because it replaces every net's
+# parasitics; it makes the global route the source from which the repair
+# estimates each net that it creates or changes, while the extracted
+# parasitics read over it stay on every other net
+tee -quiet -variable estimate_log {estimate_parasitics -global_routing}
+
+# a round on a database that an earlier round resized can find nets whose
+# global routes miss a pin (EST-0026), and the resizer stops on such a net
+# (RSZ-0074, seen on the second functional round), so those nets lose their
+# wires, are routed globally again and are routed in detail with the rest
+set block [ord::get_db_block]
+set stale_nets [dict create]
+foreach {line name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
+    dict set stale_nets $name 1
+}
+if {[dict size $stale_nets] > 0} {
+    puts "nets with stale global routes: [dict keys $stale_nets]"
+    foreach name [dict keys $stale_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
     set_routing_layers -signal $min_routing_layer-$max_routing_layer
     foreach {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -congestion_iterations 100
+    tee -quiet -variable estimate_log {estimate_parasitics -global_routing}
+    if {[regexp {EST-0026} $estimate_log]} {
+        error "global routes still miss pins after routing [dict keys $stale_nets] again"
+    }
 }
-
-# the global-route estimate comes first, because it replaces every net's
-# parasitics; it makes the global route the source from which the repair
-# estimates each net that it creates or changes, while the extracted
-# parasitics read over it stay on every other net
-estimate_parasitics -global_routing
 set spef_base [file rootname $::env(ECO_SPEF)]
 read_spef -corner slow ${spef_base}_max.spef
 read_spef -corner fast ${spef_base}_min.spef
@@ -40,7 +55,6 @@ if {$mode eq "func"} {
     set_false_path -to [get_ports $line_bus_ports]
 }
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # with the max and min RC files this session reads every setup and hold slack
