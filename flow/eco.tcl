@@ -20,31 +20,15 @@ set_propagated_clock [all_clocks]
 tee -quiet -variable estimate_log {estimate_parasitics -global_routing}
 
 # a round on a database that an earlier round resized can find nets whose
-# global routes miss a pin (EST-0026), and the resizer stops on such a net
-# (RSZ-0074, seen on the second functional round), so those nets lose their
-# wires, are routed globally again and are routed in detail with the rest
+# global routes miss a pin (EST-0026), and the resizer then stops on such a
+# net or on one that it changes beside it (RSZ-0074, seen twice on the second
+# functional round, also after those nets were routed again), so such a
+# round estimates the nets that it creates or changes from placement
 set block [ord::get_db_block]
-set stale_nets [dict create]
-foreach {line name} [regexp -all -inline {Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
-    dict set stale_nets $name 1
-}
-if {[dict size $stale_nets] > 0} {
-    puts "nets with stale global routes: [dict keys $stale_nets]"
-    foreach name [dict keys $stale_nets] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -congestion_iterations 100
-    tee -quiet -variable estimate_log {estimate_parasitics -global_routing}
-    if {[regexp {EST-0026} $estimate_log]} {
-        error "global routes still miss pins after routing [dict keys $stale_nets] again"
-    }
+set stale_nets [lsort -unique [regexp -all -inline {in net \S+\.} $estimate_log]]
+if {[llength $stale_nets] > 0} {
+    puts "global routes miss pins of [llength $stale_nets] nets, so the repair estimates from placement"
+    estimate_parasitics -placement
 }
 set spef_base [file rootname $::env(ECO_SPEF)]
 read_spef -corner slow ${spef_base}_max.spef
