@@ -112,8 +112,9 @@ one. The net is the port on the pad's ``pad`` pin, or for a supply pad the net
 of its bond pad. ``make views`` writes the table as ``pad_map.tsv`` and
 ``pad_map.rst`` and fails if it differs from ``flow/pad_map.tsv`` at any site.
 The table below was written by ``make views`` from the final database of the
-sixth sign-off run (runs/sixth_signoff.rst). Coordinates are bond-pad centres
-from the die's lower-left corner.
+sixth sign-off run (runs/sixth_signoff.rst), and the 1.2 clock balance run's
+database gives the same table. Coordinates are bond-pad centres from the
+die's lower-left corner.
 
 =====  ====  ================================  ===================  ===============  ===============  ==============
 Side   Site  Pad cell instance                 Cell                 Bond pad x (um)  Bond pad y (um)  Net
@@ -193,8 +194,9 @@ merge-base`` reads the square, the sites and the supply rings from the final
 database into ``build/craterlet/merge_base/keepout.json`` and
 ``keepout.rst``, and writes the merge base, which is the GDS with the fill
 inside the square removed. The tables below were written by ``make
-merge-base`` from the final database of the sixth sign-off run. Coordinates are from the die's lower-left
-corner, and a pad site reaches from the outer edge of the bond pads to the
+merge-base`` from the final database of the sixth sign-off run, and the 1.2
+clock balance run's database gives the same tables. Coordinates are from the
+die's lower-left corner, and a pad site reaches from the outer edge of the bond pads to the
 core side of the pad cells.
 
 =================  ================  ================
@@ -272,7 +274,8 @@ square.
 The rows stop one site (0.48 um) short of the square's west edge, because the
 filler and decap cells at a row's end draw NWell and pSD up to 0.24 and
 0.07 um past their outline. On the sixth sign-off run's GDS the step found
-only fill inside the square and removed 27,670 fill shapes.
+only fill inside the square and removed 27,670 fill shapes, and on the 1.2
+clock balance run's GDS 27,691.
 
 Merge base DRC
 ~~~~~~~~~~~~~~
@@ -391,7 +394,10 @@ so each macro's reads and writes in the window are counted in simulation
 1.1 measured on that basis draws 81.955 mW, of which 35.929 mW are in the pads
 at the 8 pF board load, 18.706 mW in the macros and 27.320 mW in the logic
 (runs/power_baseline.rst). Its earlier figure of 57.5 mW averaged the whole
-run. Memory BIST reads and writes all six macros in every core cycle, 31.8
+run. Release 1.2 draws 71.109 mW on the same window, with 35.935 mW in the
+pads, 18.705 mW in the macros and 16.470 mW in the logic, whose clock network
+falls from 14.028 to 5.640 mW (clock balance run, 6ead350). The static drop
+at that power is 0.553% on VDD and 0.470% on VSS. Memory BIST reads and writes all six macros in every core cycle, 31.8
 mW in the macros, and the drop during BIST is measured beside the functional
 one.
 
@@ -415,7 +421,10 @@ transition that the board sees at the pad pin into 8 pF, from 10 to 90% as the
 pad library measures it, and the pad's delay from its ``c2p`` input to its
 ``pad`` pin, without the on-chip variation derate. Each entry is rise / fall
 in ns, and for a bus it is the largest over its bits. The figures come from
-sign-off's timing of the 1.0 release run (commit f6ba9c1). ``make
+sign-off's timing of the 1.2 clock balance run (6ead350). Release 1.0's
+(commit f6ba9c1) differ only in the delays of the line data, 4.09 and 1.78 ns
+rising at the slow and fast corners, and of ``spi_miso``, 4.28, 2.61 and 1.83
+ns rising. ``make
 board-outputs`` (``scripts/board_outputs.tcl``) reads the same netlist,
 libraries, per-corner SPEF and effective SDC as sign-off, one OpenROAD session
 for each corner. ``scan_out`` is constant in functional mode, so its pad is
@@ -428,8 +437,8 @@ Port                     Transition   Delay        Transition   Delay        Tra
 =======================  ===========  ===========  ===========  ===========  ===========  ===========
 line_clk                 2.09 / 2.26  3.89 / 3.73  1.40 / 1.49  2.38 / 2.06  1.02 / 1.10  1.71 / 1.36
 line_fp                  2.09 / 2.26  4.03 / 3.74  1.40 / 1.49  2.47 / 2.09  1.02 / 1.10  1.76 / 1.38
-line_a_data/line_b_data  2.09 / 2.26  4.09 / 3.75  1.40 / 1.49  2.50 / 2.09  1.02 / 1.10  1.78 / 1.38
-spi_miso                 2.09 / 2.26  4.28 / 3.78  1.40 / 1.49  2.61 / 2.11  1.02 / 1.10  1.83 / 1.39
+line_a_data/line_b_data  2.09 / 2.26  4.08 / 3.75  1.40 / 1.49  2.50 / 2.09  1.02 / 1.10  1.77 / 1.38
+spi_miso                 2.09 / 2.26  4.31 / 3.78  1.40 / 1.49  2.62 / 2.11  1.02 / 1.10  1.84 / 1.39
 scan_out                 2.09 / 2.26  4.02 / 3.74  1.40 / 1.49  2.47 / 2.08  1.02 / 1.10  1.76 / 1.38
 =======================  ===========  ===========  ===========  ===========  ===========  ===========
 

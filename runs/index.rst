@@ -169,3 +169,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - not routed
      - not run
      - 283,484 (gated, tree stage)
+   * - Release 1.2, clock balance run (release_1_2_skew_run)
+     - 6ead350, main-tree build
+     - GDS, sign-off complete, SIGNOFF FAIL on clocks: bus_clk port skew fixed (0.178 ns), core_clk shift port skew 1.216 ns against 1.2 (now pending); logic power 16.470 mW
+     - +0.120 (signoff, extracted)
+     - 0
+     - +0.051
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 329,185

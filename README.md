@@ -8,7 +8,7 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Release 1.2 routed layout, release run](runs/craterlet_1_2_release_run.png)
+![Release 1.2 routed layout, clock balance run](runs/craterlet_1_2_skew_run.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -25,26 +25,39 @@ mixed-order commit, with the macros' access energy counted in simulation
 (runs/power_baseline.rst).
 
 Release 1.2 is **not signed off**. Its release run, `make signoff` from a
-clean checkout of f803ed2 with an empty build folder
-(runs/release_1_2_release_run.rst), ended in SIGNOFF FAIL on one check, the
-port-register skew of `bus_clk`, beside the routing tool item; each miss
-stands in signoff/pending. Figures below are from that run unless named.
+clean checkout of f803ed2 (runs/release_1_2_release_run.rst), failed on the
+port-register skew of `bus_clk`. The clock balance run
+(runs/release_1_2_skew_run.rst), `make signoff` on the main tree's build of
+6ead350, fixes that skew (0.178 ns against 0.5) with delay buffers for the
+domain's ungated flops and a buffer at each far clock gate output. The same
+buffers put one register 16 ps past the shift-mode port skew limit of
+`core_clk` (1.216 ns against 1.2), which now stands in signoff/pending beside
+the routing tool item and the own clock-balance report. That run was made in
+a build folder that kept its earlier stages while the ECO stage changed, and a
+clean-checkout run of the final commit has not been made. Figures below are
+from the clock balance run unless named.
 
-| Target | Required | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
-| --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.284 mW, 40.4% below (first 1.2 run 21.638 mW) | 27.320 mW (power baseline; `make power-baseline` on 1.1 rebuilt by `make release-1.1` in the release run's checkout gave 81.955 mW in all again) | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.046 ns | +0.135 ns | met |
-| Hold, every mode and corner | no negative slack | +0.034 ns | +0.106 ns | met |
-| Port-register skew, slow corner | within 0.5 ns of the domain's mean | bus_clk 0.691 ns in func and bist (22 of 34 registers over); met at typical and fast | met | open |
-| Static drop at the peak power | 1.6% per rail | 0.550% on VDD, 0.478% on VSS | 0.673% and 0.732% | met |
-| Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, passed | passed | met |
-| Spares, decap | 2% within 150 um, 70% | 2.52%, farthest 136.2 um; 77.7% | 2.20%, 78.0% | met |
-| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 1.041 ns on core_clk, 2.320 ns on bus_clk (own report) | | open |
+| Target | Required | 1.2, clock balance run (6ead350) | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
+| --- | --- | --- | --- | --- | --- |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.470 mW, 39.7% below | 16.284 mW | 27.320 mW (power baseline) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.120 ns | +0.046 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.051 ns | +0.034 ns | +0.106 ns | met |
+| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | 0.178 ns | 0.691 ns | met | met |
+| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.216 ns (b_q[7]) | met | 0.565 ns | open |
+| Static drop at the peak power | 1.6% per rail | 0.553% on VDD, 0.470% on VSS | 0.550%, 0.478% | 0.673%, 0.732% | met |
+| Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | passed | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 86.7% and 95.0% | passed | passed | met |
+| Spares, decap | 2% within 150 um, 70% | 2.50%, farthest 136.2 um; 75.1% | 2.52%, 77.7% | 2.20%, 78.0% | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.997 ns on core_clk, 1.602 ns on bus_clk (own report) | 1.041 ns, 2.320 ns | | open |
 
-Not yet run on the 1.2 layout: `make views`, the merge base with the kit's
-flat DRC deck, `make board-outputs`, `make monitor-density` and
-`make own-checks-bad`.
+On the clock balance run's layout, `make views` wrote and read back 14
+views, `make merge-base` removed only fill from the keep-out, and `make
+board-outputs` reproduced sign-off's pad lines. The kit's flat DRC deck
+finished every part but `sg13g2_maximal` on its merge base, so its result and
+`make monitor-density` are still open on 1.2. `make own-checks-bad` stops at
+its four-state case without reset, which fails on the 1.2 RTL but no longer
+on `spi_miso`, the item it expects. The gating trial at placement
+(runs/gating_trial.rst) measured 24.5% less logic power at the tree stage.
 
 Releases 1.0 and 1.1 are rebuilt from their release commits by `make
 release-1.0` and `make release-1.1`, each in a folder of its own under
