@@ -297,11 +297,18 @@ functional round ran again. The stages
 before it kept their results, since each earlier stage's inputs differ from
 6ead350's only in comments and in ECO code that does nothing without stale
 routes (none were found in the shift round and the first functional round).
-A clean checkout of a7a0a19 started ``make signoff`` with an empty build
-folder alongside, was fast-forwarded to 6ead350 while it routed, and was
-stopped by mistake in the first functional round. It was restarted in the
-same checkout, where the stages up to detailed routing were up to date; its
-result is not part of this record. ``make release-1.1`` was not run again:
+A clean clone of a7a0a19 with an empty build folder and an empty home also
+ran ``make signoff``. It was fast-forwarded to d5e6de1 while it routed,
+stopped by mistake in the first functional round, and started again in the
+same checkout at 6ead350, where the stages up to detailed routing were up to
+date by their inputs' content and every stage from the shift-mode ECO on ran
+afresh. signoff/pending came from 53ad706 when sign-off ran. It ended in
+SIGNOFF OPEN on the routing tool item and the shift-mode skew row, 27 checks
+passed, every own check passed, and make exited 0. Its sign-off figures equal
+the main-tree build's in all but the bench's run time (51.6 s against
+57.1 s). Its final netlist and DEF are the same files, and its GDS holds the
+same records apart from the dates in the library and structure headers.
+``make release-1.1`` was not run again:
 the last run of it, in the checkout of f803ed2, matched 32 of 32 figures,
 and nothing that it builds has changed.
 
@@ -338,6 +345,6 @@ monitor sites, a TopMetal wire and a port pin in the core).
 Not checked
 -----------
 
-The run is not a clean-checkout ``make signoff`` of the final commit, as
-said above. The shift-mode port skew and the clock balance stay open. The
+Neither build is a single uninterrupted ``make signoff`` of one commit from
+an empty folder, as said above. The shift-mode port skew and the clock balance stay open. The
 gating trial at placement is in its own record.

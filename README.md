@@ -32,9 +32,10 @@ port-register skew of `bus_clk`. The clock balance run
 domain's ungated flops and a buffer at each far clock gate output. The same
 buffers put one register 16 ps past the shift-mode port skew limit of
 `core_clk` (1.216 ns against 1.2), which now stands in signoff/pending beside
-the routing tool item and the own clock-balance report. That run was made in
-a build folder that kept its earlier stages while the ECO stage changed, and a
-clean-checkout run of the final commit has not been made. Figures below are
+the routing tool item and the own clock-balance report. A clean checkout
+that ran `make signoff` alongside, restarted once in the same folder at
+6ead350 after an interruption, ended in SIGNOFF OPEN on those two sign-off
+rows with the same figures. Figures below are
 from the clock balance run unless named.
 
 | Target | Required | 1.2, clock balance run (6ead350) | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
