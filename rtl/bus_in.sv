@@ -99,16 +99,34 @@ module bus_in (
         end
     end
 
-    // event toggles survive the datapath reset that they cause
+    // events are taken into flops of the datapath reset, and the toggles,
+    // which survive the datapath reset that an event causes, change only on
+    // those flops. The datapath reset asserts at any phase of clk and reaches
+    // its flops and the FIFO's synchronizers one after another, so a term of
+    // them can be high for that skew; the event flops are cleared within it,
+    // long before the next edge, and a toggle never samples such a term.
+    logic overflow_event;
+    logic realign_event;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            overflow_event <= 1'b0;
+            realign_event <= 1'b0;
+        end else begin
+            overflow_event <= accept & fifo_full;
+            realign_event <= displaced;
+        end
+    end
+
     always_ff @(posedge clk or negedge chip_rst_n) begin
         if (!chip_rst_n) begin
             overflow_toggle <= 1'b0;
             realign_toggle <= 1'b0;
         end else begin
-            if (accept && fifo_full) begin
+            if (overflow_event) begin
                 overflow_toggle <= ~overflow_toggle;
             end
-            if (displaced) begin
+            if (realign_event) begin
                 realign_toggle <= ~realign_toggle;
             end
         end

@@ -299,6 +299,7 @@ module craterlet_core #(
 
     sram_256x48 u_cm_bank0 (
         .clk         (core_clk),
+        .chip_rst_n  (core_rst_n),
         .men         (bank_enable[0]),
         .wen         (bank_write[0]),
         .ren         (bank_read[0]),
@@ -323,6 +324,7 @@ module craterlet_core #(
 
     sram_256x48 u_cm_bank1 (
         .clk         (core_clk),
+        .chip_rst_n  (core_rst_n),
         .men         (bank_enable[1]),
         .wen         (bank_write[1]),
         .ren         (bank_read[1]),
@@ -357,6 +359,7 @@ module craterlet_core #(
 
     tsi_lane u_tsi_a (
         .clk             (core_clk),
+        .chip_rst_n      (core_rst_n),
         .rst_n           (core_datapath_rst_n),
         .in_valid        (~ingress_empty),
         .in_frame_start  (ingress_head[17]),
@@ -395,6 +398,7 @@ module craterlet_core #(
 
     tsi_lane u_tsi_b (
         .clk             (core_clk),
+        .chip_rst_n      (core_rst_n),
         .rst_n           (core_datapath_rst_n),
         .in_valid        (~ingress_empty),
         .in_frame_start  (ingress_head[17]),

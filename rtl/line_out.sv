@@ -78,16 +78,30 @@ module line_out (
         end
     end
 
-    // event toggles survive the datapath reset that they cause
+    // events are taken into flops of the datapath reset before they reach
+    // the toggles, for the reason given in bus_in
+    logic underrun_event;
+    logic realign_event;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            underrun_event <= 1'b0;
+            realign_event <= 1'b0;
+        end else begin
+            underrun_event <= underrun;
+            realign_event <= mismatch;
+        end
+    end
+
     always_ff @(posedge clk or negedge chip_rst_n) begin
         if (!chip_rst_n) begin
             underrun_toggle <= 1'b0;
             realign_toggle <= 1'b0;
         end else begin
-            if (underrun) begin
+            if (underrun_event) begin
                 underrun_toggle <= ~underrun_toggle;
             end
-            if (mismatch) begin
+            if (realign_event) begin
                 realign_toggle <= ~realign_toggle;
             end
         end

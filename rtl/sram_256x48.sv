@@ -1,5 +1,6 @@
 module sram_256x48 (
     input  logic        clk,
+    input  logic        chip_rst_n,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -70,17 +71,26 @@ module sram_256x48 (
         dout <= macro_dout;
     end
 
-    // no access in the cycle before or after a change of A_BIST_EN
+    // no access in the cycle before or after a change of A_BIST_EN, except
+    // the change that the chip reset makes: it clears the BIST enables and
+    // A_BIST_EN at once, and no word that the cut access touched is read
+    // again, since both banks are cleared after it and every row buffer word
+    // is written before it is read
     logic bist_en_last;
     logic access_last;
 
-    always_ff @(posedge clk) begin
-        bist_en_last <= bist_en;
-        access_last <= macro_men | macro_bist_men;
+    always_ff @(posedge clk or negedge chip_rst_n) begin
+        if (!chip_rst_n) begin
+            bist_en_last <= 1'b0;
+            access_last <= 1'b0;
+        end else begin
+            bist_en_last <= bist_en;
+            access_last <= macro_men | macro_bist_men;
+        end
     end
 
     always_ff @(posedge clk) begin
-        if (bist_en != bist_en_last) begin
+        if (chip_rst_n && bist_en != bist_en_last) begin
             assert (!access_last && !macro_men && !macro_bist_men)
                 else $error("sram_256x48: memory enabled next to an A_BIST_EN edge");
         end

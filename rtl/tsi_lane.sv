@@ -1,5 +1,6 @@
 module tsi_lane (
     input  logic        clk,
+    input  logic        chip_rst_n,
     input  logic        rst_n,
     input  logic        in_valid,
     input  logic        in_frame_start,
@@ -148,6 +149,7 @@ module tsi_lane (
 
     sram_256x48 u_ram0 (
         .clk         (clk),
+        .chip_rst_n  (chip_rst_n),
         .men         (write_hit[0] | read_hit[0]),
         .wen         (write_hit[0]),
         .ren         (read_hit[0]),
@@ -172,6 +174,7 @@ module tsi_lane (
 
     sram_256x48 u_ram1 (
         .clk         (clk),
+        .chip_rst_n  (chip_rst_n),
         .men         (write_hit[1] | read_hit[1]),
         .wen         (write_hit[1]),
         .ren         (read_hit[1]),
