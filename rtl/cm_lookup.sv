@@ -2,6 +2,7 @@ module cm_lookup (
     input  logic        clk,
     input  logic        chip_rst_n,
     input  logic        rst_n,
+    input  logic        datapath_mask,
     input  logic [1:0]  rows_started_a,
     input  logic [1:0]  rows_started_b,
     input  logic [1:0]  rows_completed_a,
@@ -65,6 +66,7 @@ module cm_lookup (
     logic       begin_row;
     logic       last_column;
     logic [5:0] slot_in_au;
+    logic       frame_begin;
 
     assign row_started = (rows_started_a != row_count) & (rows_started_b != row_count);
     assign row_completed = (rows_completed_a != row_count) & (rows_completed_b != row_count);
@@ -83,7 +85,7 @@ module cm_lookup (
             row_count <= '0;
             row0 <= 1'b0;
             row5 <= 1'b0;
-            frame_start <= 1'b0;
+            frame_begin <= 1'b0;
             a <= '0;
             kr <= '0;
             kq <= '0;
@@ -95,7 +97,7 @@ module cm_lookup (
                     && buffer_row0_a == buffer_row0_b && buffer_row5_a == buffer_row5_b)
                 else $error("cm_lookup: lanes out of step");
 
-            frame_start <= begin_row & buffer_row0_a[row_count[0]];
+            frame_begin <= begin_row & buffer_row0_a[row_count[0]];
 
             if (begin_row) begin
                 in_row <= 1'b1;
@@ -177,14 +179,24 @@ module cm_lookup (
         info1 <= {kq, kr, tu12, row0, row5, row_count[0]};
     end
 
+    // outputs into registers of the chip reset
+    // the datapath reset's clear reaches lookup1 and frame_begin up to a core
+    // cycle after the edge that asserts it, so the commit controller, the
+    // bank controls and the multiframe count see them through the mask,
+    // which rises on that edge
+    logic lookup_live;
+
+    assign lookup_live = lookup1 & ~datapath_mask;
+    assign frame_start = frame_begin & ~datapath_mask;
+
     // connection memory ports, lookups first
     logic [7:0] lookup_slot;
     logic [1:0] lookup_on;
 
-    assign lookup_busy = lookup1;
+    assign lookup_busy = lookup_live;
     assign lookup_slot = 8'd63 * {6'd0, a1} + {2'd0, slot_in_au1};
-    assign lookup_on[0] = lookup1 & ~active_bank;
-    assign lookup_on[1] = lookup1 & active_bank;
+    assign lookup_on[0] = lookup_live & ~active_bank;
+    assign lookup_on[1] = lookup_live & active_bank;
 
     always_ff @(posedge clk or negedge chip_rst_n) begin
         if (!chip_rst_n) begin

@@ -7,6 +7,7 @@ module core_regs (
     input  logic [15:0] reg_wdata,
     output logic [15:0] reg_rdata,
     output logic        datapath_hold,
+    output logic        datapath_mask,
     input  logic        overflow_toggle,
     input  logic        underrun_toggle,
     input  logic        bus_realign_toggle,
@@ -167,6 +168,10 @@ module core_regs (
 
     assign realign_start = realign_event & (realign_timer == '0);
 
+    logic hold_next;
+
+    assign hold_next = control[0] | control[1] | bist_running | realign_start | (realign_timer != '0);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             realign_timer <= '0;
@@ -177,7 +182,20 @@ module core_regs (
             end else if (realign_timer != '0) begin
                 realign_timer <= realign_timer - 1'b1;
             end
-            datapath_hold <= control[0] | control[1] | bist_running | realign_start | (realign_timer != '0);
+            datapath_hold <= hold_next;
+        end
+    end
+
+    // a copy of the hold masks the datapath's outputs into logic of the chip
+    // reset. It is kept apart from the hold so that it stays off the reset
+    // net, whose clear reaches the datapath flops up to a core cycle after
+    // the edge that asserts it.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            datapath_mask <= 1'b1;
+        end else begin
+            datapath_mask <= hold_next;
         end
     end
 

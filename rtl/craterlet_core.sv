@@ -51,6 +51,7 @@ module craterlet_core #(
     logic bus_rst_n;
     logic spi_rst_n;
     logic datapath_hold;
+    logic datapath_mask;
     logic datapath_rst_n;
     logic core_datapath_rst_n;
     logic bus_datapath_rst_n;
@@ -253,10 +254,16 @@ module craterlet_core #(
     logic        column_row5;
     logic        column_buffer;
 
+    // test_mode keeps the hold from the datapath, and from the mask with it
+    logic lookup_mask;
+
+    assign lookup_mask = datapath_mask & ~test_mode;
+
     cm_lookup u_lookup (
         .clk                (core_clk),
         .chip_rst_n         (core_rst_n),
         .rst_n              (core_datapath_rst_n),
+        .datapath_mask      (lookup_mask),
         .rows_started_a     (rows_started_a),
         .rows_started_b     (rows_started_b),
         .rows_completed_a   (rows_completed_a),
@@ -614,6 +621,7 @@ module craterlet_core #(
         .reg_wdata           (reg_wdata),
         .reg_rdata           (reg_rdata),
         .datapath_hold       (datapath_hold),
+        .datapath_mask       (datapath_mask),
         .overflow_toggle     (overflow_synced),
         .underrun_toggle     (underrun_synced),
         .bus_realign_toggle  (bus_realign_synced),

@@ -9,7 +9,7 @@ TARGET_INPUTS := --pad-map flow/pad_map.tsv --settings flow/settings.tcl
 .PHONY: own-checks own-checks-bad scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
 
 OWN_CHECKS := check-floorplan scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets clock-tree-report \
-	check-release-floorplan
+	check-release-floorplan reset-assert-timing
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -37,7 +37,7 @@ define expect_failure
 endef
 
 # each check must fail on a broken copy of its input
-own-checks-bad: clock-tree-report-bad check-release-floorplan-bad
+own-checks-bad: clock-tree-report-bad check-release-floorplan-bad reset-assert-timing-bad
 	mkdir -p $(OWN_BAD)
 
 # scan chains
@@ -124,6 +124,29 @@ check-release-floorplan-bad:
 	mkdir -p $(OWN_BAD)
 	BUILD_DIR=$(OWN_BAD) $(TREE_OPENROAD) -db $(FINAL_ODB) tests/cases/move_macro.tcl > $(OWN_BAD)/release_moved_macro.log 2>&1
 	$(call expect_failure,release_moved_macro_check,macro,$(OWN_OPENROAD) scripts/floorplan_reference.py --odb $(OWN_BAD)/bad_moved_macro.odb --reference $(RELEASE_FLOORPLAN))
+
+# the datapath reset's assertion through the clear arcs, in the core domain,
+# on the final database and its extraction
+FINAL_SPEF_MIN ?= $(BUILD_DIR)/6_final_min.spef
+
+.PHONY: reset-assert-timing reset-assert-timing-bad
+
+reset-assert-timing:
+	for corner in slow fast; do \
+		spef=$(FINAL_SPEF_MAX); [ $$corner = fast ] && spef=$(FINAL_SPEF_MIN); \
+		RESET_CORNER=$$corner RESET_INPUT=$(FINAL_ODB) RESET_SPEF=$$spef \
+			RESET_REPORT=$(BUILD_DIR)/reports/reset_assert_timing_$$corner.tsv \
+			$(TREE_OPENROAD) scripts/reset_assert_timing.tcl > $(BUILD_DIR)/logs/reset_assert_timing_$$corner.log 2>&1; \
+		status=$$?; grep -E "^(PASS|FAIL) " $(BUILD_DIR)/logs/reset_assert_timing_$$corner.log; \
+		[ $$status -eq 0 ] || { tail -n 5 $(BUILD_DIR)/logs/reset_assert_timing_$$corner.log; exit 1; }; \
+	done
+
+# with the clear arcs left untimed the check finds no path and must fail
+reset-assert-timing-bad:
+	mkdir -p $(OWN_BAD)
+	$(call expect_failure,reset_clear_arcs_off,slow setup: no path,env RESET_CLEAR_ARCS=0 RESET_CORNER=slow \
+		RESET_INPUT=$(FINAL_ODB) RESET_SPEF=$(FINAL_SPEF_MAX) RESET_REPORT=$(OWN_BAD)/reset_clear_arcs_off.tsv \
+		$(TREE_OPENROAD) scripts/reset_assert_timing.tcl)
 
 # setup and hold of one database in each mode at both corners, on its
 # extracted parasitics where SLACK_SPEF names them (the max and min files
