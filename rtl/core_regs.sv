@@ -165,31 +165,34 @@ module core_regs (
     // arrives while a realignment is under way joins it, because the second
     // side can see the slip before the reset reaches it.
     logic realign_start;
-
-    assign realign_start = realign_event & (realign_timer == '0);
-
     logic hold_next;
 
+    assign realign_start = realign_event & (realign_timer == '0);
     assign hold_next = control[0] | control[1] | bist_running | realign_start | (realign_timer != '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             realign_timer <= '0;
+        end else if (realign_start) begin
+            realign_timer <= 4'(REALIGN_CYCLES - 1);
+        end else if (realign_timer != '0) begin
+            realign_timer <= realign_timer - 1'b1;
+        end
+    end
+
+    // the hold and a copy that masks the datapath's outputs into logic of the
+    // chip reset. They are kept apart so that the mask stays off the reset
+    // net, whose clear reaches the datapath flops up to a core cycle after
+    // the edge that asserts it.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             datapath_hold <= 1'b1;
         end else begin
-            if (realign_start) begin
-                realign_timer <= 4'(REALIGN_CYCLES - 1);
-            end else if (realign_timer != '0) begin
-                realign_timer <= realign_timer - 1'b1;
-            end
             datapath_hold <= hold_next;
         end
     end
 
-    // a copy of the hold masks the datapath's outputs into logic of the chip
-    // reset. It is kept apart from the hold so that it stays off the reset
-    // net, whose clear reaches the datapath flops up to a core cycle after
-    // the edge that asserts it.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
