@@ -62,8 +62,14 @@ reason = "spi_sck runs only during an access, so the SPI port's reset cannot be 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_regs.datapath_hold_reg", "u_core.u_egress_fifo.rd_running_reg", "u_core.u_egress_fifo.wr_running_reg", "u_core.u_spi_port.ready_shift[2]_reg"]
-reason = "the chip reset and the datapath hold are asserted asynchronously and released through each domain's reset synchronizer"
+from = ["rst_n", "u_core.u_egress_fifo.rd_running_reg", "u_core.u_egress_fifo.wr_running_reg", "u_core.u_spi_port.ready_shift[2]_reg"]
+reason = "the chip reset is asserted asynchronously and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.datapath_hold_reg"]
+to = ["u_core.u_bus_datapath_reset_sync.stage1_reg", "u_core.u_bus_datapath_reset_sync.stage2_reg"]
+reason = "the datapath hold reaches the bus domain only at its reset synchronizer, which releases it on bus_clk. Its assertion clears the bus side's datapath at any phase, and no register outside the datapath reset samples those flops through logic, since bus_in and line_out take each event into a flop of the datapath reset before its toggle. In the core domain the assertion is launched by core_clk, and the lookup outputs that reach registers of the chip reset pass a mask that rises on the same edge (make reset-assert-timing: no such register reached through the clear arcs with the mask held)"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,3 +94,18 @@ reason = "held read data: the core writes it within a few core cycles of the req
 top = "craterlet_tb"
 files = ["tb/craterlet_tb.sv", "tb/gating_checks.sv"]
 plusargs = ["+test=requests", "+test=bist"]
+
+# the datapath reset asserted at each 100 ps step of a bus period, with the
+# FIFOs' leaf of its net reached before or after bus_in and line_out: no
+# event toggle may change
+[[extra_bench]]
+top = "datapath_reset_tb"
+files = ["tb/datapath_reset_tb.sv"]
+plusargs = ["+skew_ns=0.3 +order=fifo_first", "+skew_ns=1.0 +order=fifo_first", "+skew_ns=1.0 +order=unit_first"]
+
+# rst_n at three points of a running March test, then both banks read as
+# unused, BIST passing again and a committed map checked on the line bus
+[[extra_bench]]
+top = "bist_reset_tb"
+files = ["tb/bist_reset_tb.sv"]
+plusargs = ["+reset_delay_ns=400 +reset_cycles=20", "+reset_delay_ns=3100 +reset_cycles=37", "+reset_delay_ns=7900 +reset_cycles=60"]
