@@ -366,9 +366,17 @@ Release 1.2 is a new layout of 1.1's function with register clock gating, so
 its base layers are new and no 1.0 or 1.1 mask serves it. Its ports, pad map,
 die, core, keep-out, monitor sites 14 and 15, macro column and placements,
 supply pads and grid are 1.0's, and ``make own-checks`` compares its macro
-placements and pad map with 1.0's. Software cannot tell 1.2 from 1.1, because
-``ID``, ``VERSION`` (0x0101) and every register behave alike. A board or a
-test program tells the two apart by part number.
+placements and pad map with 1.0's. ``ID``, ``VERSION`` (0x0101) and every
+register of 1.2 behave as in 1.1, so a board or a test program tells the two
+apart by part number. The one difference that software can see is that in
+1.0 and 1.1 a soft reset, BIST or a realignment can step
+``INGRESS_OVERFLOWS``, ``EGRESS_UNDERRUNS`` or ``REALIGNS`` with no event, on
+a die where the datapath reset reaches the FIFOs before the bus input and line
+output. The clear of that reset can also reach the commit controller, the
+bank controls and the multiframe count later than the next core edge. Release
+1.2 mends both (specification, Resets), and since the 1.0 and 1.1 spare mix
+holds no flip-flop, neither can be mended there in metal. Software on 1.0 or
+1.1 clears the three counters after each soft reset or BIST.
 
 Later metal changes on 1.0 or 1.1 can use only the spare cells that both
 layouts carry, 45 clusters of nine cells, 405 in all: 90 ``sg13g2_nand2_2``
@@ -461,6 +469,10 @@ next 16 ms boundary, so allow up to 16 ms before ``COMMIT_PENDING`` clears.
 
 Memory BIST clears both connection-memory banks, so the map must be loaded
 again after it.
+
+A soft reset, BIST or a realignment can cut a line frame that the read side
+has begun, and that frame keeps its step of ``mf_count``, so load the count
+again after each of them.
 
 Scan and test
 -------------

@@ -213,17 +213,24 @@ Bits 1 to 11 of the K4 bit 1 string form the multiframe alignment signal
 Multiframe count
 ~~~~~~~~~~~~~~~~
 
-``mf_count`` is a 12-bit count of line frames. It becomes ``MF_LOAD`` at the
-first line frame that starts after a load command is accepted, and otherwise
-steps by one (modulo 4096) at the start of every line frame. For a line frame
+``mf_count`` is a 12-bit count of line frames. It becomes the value that
+``MF_LOAD`` holds at the first line frame that starts after a load command is
+accepted, and otherwise
+steps by one (modulo 4096) at the start of every line frame. A line frame
+starts, for the count, a load and a swap, when the read side begins it. That
+is at most 1,096 bus cycles before its ``line_fp`` for the first frame after
+an alignment, and at most ``FIFO_DEPTH`` bus cycles before it otherwise (32
+at a depth of 32, 16 at a depth of 16). For a line frame
 with count ``n``, ``n[1:0]`` is the TU-12 multiframe phase, ``n[3:0]`` is MFI1,
 ``n[6:2]`` the position in the K4 strings, and ``n[11:7]`` the K4 MFI. A 2 ms
 boundary is a frame with ``n[3:0] = 0`` and a 16 ms boundary a frame with
 ``n[6:0] = 0``. The TU-12 multiframe phase must agree with the H4 that the
 line framer writes for the carrying VC-4, which software arranges by loading
 the count. A chip reset sets the count to zero, so the first line frame after
-it has count 1. The soft resets leave the count unchanged, and it does not
-step while no line frames are produced.
+it has count 1. The soft resets leave the count unchanged, and it steps only
+when the read side begins a frame. A frame that a datapath reset cuts after it
+began keeps its step, its load and its swap, so software loads the count again
+after a soft reset, BIST or realignment.
 
 Latency
 ~~~~~~~
@@ -297,7 +304,9 @@ A write takes effect at rising edge 23. A read samples the register after
 rising edge 7. Both requests reach the core registers through the same
 synchronizer and register stage, so that, counted in rising ``core_clk`` edges
 from its request edge (7 or 23), a read samples its register on the same edge
-on which a write would take effect. The status byte is ``0x01`` when the core registers are out of
+on which a write would take effect. That register edge is the fourth rising
+``core_clk`` edge after the request edge, or the fifth when the first of them
+falls within the synchronizer's setup time. The status byte is ``0x01`` when the core registers are out of
 reset and ``0x00`` otherwise, in which case the data bytes read as zero and a
 write is dropped. Edges after bit 23 of a write or bit 31 of a read are
 ignored, and an access cut short by ``spi_csn`` rising is dropped. ``spi_csn``
@@ -306,8 +315,9 @@ must stay high for at least 100 ns between accesses.
 Registers
 ---------
 
-Registers are 16 bits wide. Reserved bits and undefined addresses read as zero
-and ignore writes.
+Registers are 16 bits wide. Reserved bits, undefined addresses and the
+write-only registers read as zero, and reserved bits and undefined addresses
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +432,9 @@ and ignore writes.
      - 0x0000
      - 0 ``DONE``, 1 ``PASS``, 13:8 ``FAIL`` per macro (8 lane A buffer 0,
        9 lane A buffer 1, 10 lane B buffer 0, 11 lane B buffer 1, 12 bank 0,
-       13 bank 1)
+       13 bank 1). ``DONE`` and ``PASS`` clear when a test starts and
+       ``FAIL`` shows only with ``DONE``, so the register reads zero while a
+       test runs
 
 ``LAST_CLASS`` gives the class of the last commit: 0 no change, 1 high order,
 2 low order, 3 mixed. The error counters stop at 0xFFFF. An event can meet the
@@ -447,8 +459,10 @@ slower than the bus or is stopped, the core domain then misses changes, so
 ``INGRESS_OVERFLOWS`` is non-zero after any overflow but does not give the
 number of dropped pairs. Within the specified ``core_clk`` frequency neither
 event occurs. ``REALIGNS`` counts realignments, and a
-request that arrives while one is in progress joins it. ``LINE_ALIGNED`` is high while the line bus carries
-frames. ``DATAPATH_RESET`` is high while the datapath is held in reset for any
+request that arrives while one is in progress joins it. A soft reset or BIST
+steps none of the three counters, and a realignment steps only ``REALIGNS``,
+by one. ``LINE_ALIGNED`` is high while the line bus carries
+frames, and follows the line bus within two bus cycles (three core cycles). ``DATAPATH_RESET`` is high while the datapath is held in reset for any
 reason.
 
 Connection memory access
@@ -481,13 +495,16 @@ one at a time, so two requests never meet in one cycle.
    * - Bank read
      - BIST running or bank clear after reset
      - Refused. A read during a commit or copy is served, and a read of the
-       active bank sees the bank that is active when the read is made
+       active bank sees the bank that is active when the read is made. A read
+       of the standby bank during the copy returns the word as it was before
+       or after its copy
    * - ``COMMIT``
      - commit pending, copy running, BIST running, or bank clear
      - Refused
    * - ``MF_CMD``
      - commit pending
-     - Refused. A second load before the first takes effect replaces the value
+     - Refused. ``MF_LOAD`` is read when the load takes effect, so writing it
+       before then changes the value loaded
    * - ``COMMIT``
      - load of ``mf_count`` pending
      - Accepted. The boundary is judged on the loaded count
@@ -506,8 +523,8 @@ Commit
 ~~~~~~
 
 A commit first compares all 256 words of the standby bank with the active one and
-classifies the change. For each lane of each word that differs, the family of
-each order is taken: high order for VC-4 and VC-3, low order for VC-12, and an
+classifies the change. For each lane that differs between the two banks, the
+family of each order is taken: high order for VC-4 and VC-3, low order for VC-12, and an
 unused order takes the family of the other bank's order. The change is high
 order when only high-order words change, low order when only low-order words
 change, mixed when both change or a lane moves between families, and no change
@@ -521,7 +538,10 @@ the first byte of that frame. The compare ends within 1,000 core cycles of the
 ``COMMIT`` write. After the swap, the new active bank is copied into the new
 standby bank. A commit with no change does not swap, copies the active bank
 over the standby bank and ends. ``COMMIT_PENDING`` is high from the accepted
-write until the swap, and ``COPY_RUNNING`` during the copy.
+write until the swap, or until the compare ends for a commit with no change,
+and ``COPY_RUNNING`` during the copy. ``LAST_CLASS`` changes when the compare
+ends. The copy takes at most 720 core cycles (680 at a ``FIFO_DEPTH`` of 16),
+so a commit with no change ends within 1,720 core cycles of its write.
 
 Resets
 ------
@@ -538,8 +558,8 @@ Resets
      - Line bus zero with ``line_fp`` low and ``line_clk`` running, system
        bytes dropped, ``spi_miso`` low, SPI accesses ignored
      - Both banks are cleared to unused (``BANKS_READY`` rises within 300 core
-       cycles), bank 0 is active, and the datapath aligns to the next
-       ``sys_fp``
+       cycles and stays high until the next ``rst_n``, also while BIST runs),
+       bank 0 is active, and the datapath aligns to the next ``sys_fp``
    * - ``BUS_SOFT_RESET`` or ``CORE_SOFT_RESET``
      - Datapath of both domains: bus input, both FIFOs, row buffer write and
        read, lookup, overhead insertion and line output
@@ -549,8 +569,8 @@ Resets
    * - BIST running
      - As a soft reset
      - As a soft reset
-     - Both banks hold unused words, and the datapath aligns to the next
-       ``sys_fp``
+     - Both banks hold unused words, the bank pointer is unchanged, and the
+       datapath aligns to the next ``sys_fp``
    * - ``spi_csn`` high
      - SPI shift register and bit counter
      - ``spi_miso`` low
@@ -578,11 +598,23 @@ this makes the fourth rising ``sys_clk`` edge after the third ``core_clk``
 edge the first on which a pulse is taken. A pulse that is high only on earlier
 edges is ignored, and the datapath aligns to the next one.
 
+A soft reset or ``BIST_CMD`` holds the datapath from the ``core_clk`` edge
+after the register edge of its write, so the line bus is zero from the fifth
+or sixth rising ``core_clk`` edge after rising edge 23 of the write, within
+four bus cycles. Its release follows the same sequence as ``rst_n``, counted
+from the ``core_clk`` edge on which the hold ends in place of the third
+``core_clk`` edge. That edge is the one after the register edge of the write
+that clears ``CONTROL``, or the one after ``DONE`` rises, and the fourth rising
+``sys_clk`` edge after it is the first on which a pulse is taken.
+
 After any reset, the datapath drops system bytes until ``sys_fp`` is seen.
 ``sys_fp`` is then expected every 9,720 cycles. A missing pulse is bridged by
 the internal count. A pulse at any other time is a displaced frame pulse: the
 datapath is reset as by a soft reset for 16 core cycles, ``REALIGNS`` steps,
-and traffic restarts on the next ``sys_fp``. The line side checks that the
+and traffic restarts on the next ``sys_fp``. Counted from the rising ``sys_clk``
+edge that samples the displaced pulse, a pulse is taken again from the 16th or
+17th edge, depending on the phase of ``core_clk``, and a pulse on an earlier
+edge joins the realignment. The line side checks that the
 head of the egress FIFO carries the frame start flag at the frame start count;
 if it does not, the same realignment is made. The same holds for the
 row-start flag at each row start count, and for either flag at any other
@@ -596,7 +628,12 @@ Memory BIST
 write 0; down read 0 write 1; down read 1 write 0; read 0) with all-zero and
 all-one words on all six macros at once at the core clock, through the macros'
 BIST ports. The datapath is held in reset during the test, every memory enable
-is low for one cycle on each side of every change of ``A_BIST_EN``, and both
-connection memory banks are cleared to unused words at the end. ``DONE`` and
+is low for one cycle on each side of every change of ``A_BIST_EN`` that the
+test makes, and both connection memory banks are cleared to unused words at
+the end. ``rst_n`` ends a test at once and drops ``A_BIST_EN`` together with
+the enables. No word that the cut access touched is used again, because both
+banks are cleared after ``rst_n`` and every row buffer word is written before
+it is read. ``DONE`` and
 ``PASS`` then rise, and ``FAIL`` has a bit for each macro that read a wrong
-word. The test takes about 2,600 core cycles.
+word. ``DONE`` rises on the 2,582nd rising ``core_clk`` edge after the register
+edge of the ``BIST_CMD`` write, and the datapath hold ends on the next edge.

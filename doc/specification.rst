@@ -215,6 +215,20 @@ it through its own synchronizer. A FIFO reads as empty until both of its sides
 are out of reset, because assertion reaches both sides together. Frame
 alignment is rebuilt from the next ``sys_fp``.
 
+The assertion is not synchronized. It reaches the bus side at any phase of
+``bus_clk``, and it reaches the datapath flops of either domain at different
+times, because the reset net is buffered for slew and not balanced. While it
+spreads, only flops of the datapath reset may sample datapath flops through
+logic. The event toggles of ``bus_in`` and ``line_out`` must survive the
+reset, so each toggles on a flop of the datapath reset that registers its
+event, and that flop is cleared well before the next edge. In the core domain
+the clear reaches the lookup's flops up to a core cycle after the edge that
+asserts it. The lookup's busy flag and frame start therefore reach the commit
+controller, the bank controls and ``mf_count`` through a mask, a kept copy of
+the hold register that rises on the same edge and holds both at their reset
+value. The FIFO storage words, their clock gates and the row buffers can load
+while the reset spreads, but every word is written again before it is read.
+
 A realignment is requested by ``bus_in`` for a displaced ``sys_fp`` and by
 ``line_out`` when the head of the egress FIFO lacks the frame-start flag at the
 frame start count. Both are born in the bus domain and reach the core as a
@@ -240,8 +254,12 @@ macro, which drives the macro's BIST port with ``A_BIST_EN`` high and compares
 the registered read data two cycles after the read. Each collar keeps its own
 fail flag, and all six macros are tested together. Every memory enable is low
 in the cycle before and after each change of ``A_BIST_EN``, as the macro's
-datasheet requires, and the wrapper asserts this in simulation. March C- ends
-with a read of zeros, so both banks hold unused words afterwards.
+datasheet requires, and the wrapper asserts this in simulation. The one
+exception is ``rst_n``, which clears the sequencer and drops ``A_BIST_EN``
+together with the BIST enables. The access that it cuts does no harm, because
+both banks are cleared after ``rst_n`` and every row buffer word is written
+before it is read, so the wrapper's check leaves that change out. March C-
+ends with a read of zeros, so both banks hold unused words afterwards.
 
 Test
 ----
@@ -605,14 +623,24 @@ or changed, if a net of 1.0 was removed, or if a net breaks the fanout limit. On
 changed are routed again, and an antenna violation stops it, because a diode
 would add a cell.
 
+Releases 1.0 and 1.1 lack the event flops and the mask described under
+Resets. On a die where the datapath reset reaches the FIFOs' synchronizers
+before ``bus_in`` or ``line_out``, a soft reset, BIST or a realignment can
+step ``INGRESS_OVERFLOWS``, ``EGRESS_UNDERRUNS`` or ``REALIGNS`` with no
+event, and in the core domain the clear can reach the commit controller's job
+registers, the bank controls and ``mf_count`` later than the next edge.
+Their spare mix holds no flip-flop, so neither release can be mended in
+metal.
+
 Revision 1.2
 ~~~~~~~~~~~~
 
 Revision 1.2 is a new layout of release 1.1's function with register clock
 gating, for lower core power at the same clocks. Ports, pad map, die, core,
 keep-out, monitor sites, macro column and placements, supply pads and grid
-are those of 1.0, and software sees no difference, because ``ID``,
-``VERSION`` (0x0101) and every register behave as in 1.1.
+are those of 1.0. ``ID``, ``VERSION`` (0x0101) and every register behave as
+in 1.1, except that a datapath reset never steps an error counter, because
+1.2 adds the event flops and the mask described under Resets.
 
 A group of flops that loads rarely is clocked through its own
 ``clock_gate`` (``sg13g2_slgcp_1``), and the gate is the group's only load
