@@ -141,6 +141,53 @@ caught, and 18 of 20 in the control draw):
      - The flag is written before every request, so its reset value is never
        read.
 
+Reset benches
+-------------
+
+Two benches of their own, beside the locked one, cover the assertion of the
+resets. Sign-off runs them as extra benches in its coverage and mutant
+checks, and each must end in ``BENCH PASS``.
+
+``tb/datapath_reset_tb.sv`` holds ``bus_in``, ``line_out`` and both FIFOs,
+with the core side modelled so that the line side runs aligned with the
+egress FIFO holding 14 to 15 entries. Each run asserts the datapath reset 129
+times, at 100 ps steps across one bus period, with the FIFOs' leaf of the net
+reached a set skew before or after the leaf of ``bus_in`` and ``line_out``,
+and fails on any change of the four event toggles. Every line byte pair is
+checked against the system bus 1,096 cycles earlier, so that no real overflow
+or underrun hides among the resets. On the RTL without the event flops the
+run with the FIFOs' leaf first fails on ``overflow_toggle`` and
+``underrun_toggle`` at 3 of 129 steps with 0.3 ns of skew and 10 of 129 with
+1.0 ns (sign-off's build of the bench on the RTL of b4bd8c8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Skew and order
+   * - ``+skew_ns=0.3 +order=fifo_first``
+     - FIFOs' leaf 0.3 ns first
+   * - ``+skew_ns=1.0 +order=fifo_first``
+     - FIFOs' leaf 1.0 ns first
+   * - ``+skew_ns=1.0 +order=unit_first``
+     - ``bus_in`` and ``line_out`` 1.0 ns first
+
+``tb/bist_reset_tb.sv`` drives the chip top. It commits a map and checks two
+line frames, starts BIST and drives ``rst_n`` low 0.4, 3.1 or 7.9 us later
+for 20, 37 or 60 core cycles. It then reads 74 words of the two banks as
+unused, runs BIST again and expects ``PASS``, commits a second map and checks
+four line frames byte by byte, H4 and K4 included, and ends with the error
+counters at zero. On the RTL before the wrapper left out the change that
+``rst_n`` makes, every run fails on the wrapper's ``A_BIST_EN`` assertion.
+
+Not covered by these benches: skew inside a unit or between a FIFO's pointer
+and alive synchronizers, skews of a bus period or more, a displaced
+``sys_fp`` while locked, resets at other points of the frame or at other
+clock phases, ``rst_n`` in the sequencer's settle or end states or with an
+SPI access in flight, and the H4 sequence-number nibbles and K4 label bits
+after the reset. The timing of the core domain's mask is not simulated; it is
+checked on the layout by ``make reset-assert-timing``.
+
 Revision 1.1 bench
 ------------------
 
@@ -184,6 +231,11 @@ trials each fail the run.
      - The same hold, 300 cycles into the first line frame
      - 2
      - 3
+
+On the current RTL, where each event passes a flop of the datapath reset
+before its toggle, the trials find ``K`` of 1, 4 and 4 and ``s*`` of 3, 4 and
+4 for the three counters (``signoff --only design,bench`` on the RTL of
+b72a4ad).
 
 With the 1.0 ``core_regs.sv`` in place of the patched one, the 1.1 bench
 fails ``test=ingress_overflow`` on every counter and ``test=requests`` on the
