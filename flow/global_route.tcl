@@ -8,10 +8,6 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-
-# every change below is followed by a full global route, which takes about
-# 15 s here, because an incremental one left an overflow of one track that
-# it could not remove where the ingress FIFO's gated clocks cross
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion.rpt -verbose
 
 # repair with routed parasitics, under the same exceptions as after the tree
@@ -20,22 +16,25 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $line_bus_ports]
 repair_design -slew_margin $slew_margin -cap_margin $route_cap_margin
 buffer_macro_inputs macro_input_route $report_dir/global_route_macro_inputs.tsv
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt
 
 # hold buffers can take back some of the setup repair, so setup goes again
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $route_setup_margin -hold_margin $hold_margin \
     -max_buffer_percent $hold_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin
+global_route -start_incremental
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_timing.rpt
 
 # power recovery
 estimate_parasitics -global_routing
+global_route -start_incremental
 recover_power $report_dir/global_route_power_recovery.tsv $route_setup_margin $slew_margin $route_cap_margin
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion_power.rpt
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_power.rpt
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -46,6 +45,7 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 # the half of the other loads farther east
 set twins [open $report_dir/global_route_clock_twins.tsv w]
 puts $twins "buffer\tloads\ttwin_loads"
+global_route -start_incremental
 foreach net [$block getNets] {
     set driver [net_driver $net]
     if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
@@ -90,7 +90,7 @@ foreach net [$block getNets] {
 }
 close $twins
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/global_route_congestion_twins.rpt
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_twins.rpt
 
 # jumpers only from here, so that no diode loads a clock net again
 repair_antennas $antenna_diode -jumper_only -iterations $antenna_iterations -ratio_margin $antenna_margin

@@ -161,7 +161,10 @@ set spare_flop sg13g2_dfrbp_1
 # routing
 set route_setup_margin 0.25
 set route_cap_margin 25
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps 55% of its tracks, because at 50% the incremental route after
+# the first repair left one track of horizontal overflow where the ingress
+# FIFO's gated clocks cross (GRT-0116)
+set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

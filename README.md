@@ -78,6 +78,15 @@ base layers serve it unchanged. It changes two things that software sees
   the write. In 1.0 that event is lost.
 * `VERSION` reads 0x0101 (1.0 reads 0x0100).
 
+Releases 1.0 and 1.1 carry two faults of the datapath reset's assertion that
+1.2 mends (specification, Resets). On a die where that reset reaches the FIFOs
+before the bus input and line output, a soft reset, BIST or a realignment can
+step `INGRESS_OVERFLOWS`, `EGRESS_UNDERRUNS` or `REALIGNS` with no event, and
+in the core domain its clear can reach the commit controller's job registers,
+the bank controls and the multiframe count later than the next core edge.
+Their spare mix holds no flip-flop, so neither can be mended in metal
+(integration notes, Revisions and metal changes).
+
 In that commit the RTL and bench change is `eco/eco1.patch`, which its build
 applies to a copy, and the metal change is `eco/eco1.tcl` on the 1.0 final
 database:
