@@ -183,11 +183,22 @@ module cm_lookup (
     // the datapath reset's clear reaches lookup1 and frame_begin up to a core
     // cycle after the edge that asserts it, so the commit controller, the
     // bank controls and the multiframe count see them through the mask,
-    // which rises on that edge
+    // which rises on that edge. Each mask is a kit cell of its own, so that
+    // synthesis cannot fold it into the logic behind it and timing with the
+    // mask held at 1 sees every path from those flops cut there.
     logic lookup_live;
 
-    assign lookup_live = lookup1 & ~datapath_mask;
-    assign frame_start = frame_begin & ~datapath_mask;
+    sg13g2_nor2b_1 u_lookup_mask (
+        .Y   (lookup_live),
+        .A   (datapath_mask),
+        .B_N (lookup1)
+    );
+
+    sg13g2_nor2b_1 u_frame_mask (
+        .Y   (frame_start),
+        .A   (datapath_mask),
+        .B_N (frame_begin)
+    );
 
     // connection memory ports, lookups first
     logic [7:0] lookup_slot;
