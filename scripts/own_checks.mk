@@ -141,9 +141,14 @@ reset-assert-timing:
 		[ $$status -eq 0 ] || { tail -n 5 $(BUILD_DIR)/logs/reset_assert_timing_$$corner.log; exit 1; }; \
 	done
 
-# with the clear arcs left untimed the check finds no path and must fail
+# with the clear arcs left untimed the check finds no path, and without the
+# mask held it reaches the commit controller and the bank controls; both
+# must fail
 reset-assert-timing-bad:
 	mkdir -p $(OWN_BAD)
+	$(call expect_failure,reset_mask_free,slow setup: [0-9]* registers of the chip reset,env RESET_MASK_HELD=0 \
+		RESET_CORNER=slow RESET_INPUT=$(FINAL_ODB) RESET_SPEF=$(FINAL_SPEF_MAX) RESET_REPORT=$(OWN_BAD)/reset_mask_free.tsv \
+		$(TREE_OPENROAD) scripts/reset_assert_timing.tcl)
 	$(call expect_failure,reset_clear_arcs_off,slow setup: no path,env RESET_CLEAR_ARCS=0 RESET_CORNER=slow \
 		RESET_INPUT=$(FINAL_ODB) RESET_SPEF=$(FINAL_SPEF_MAX) RESET_REPORT=$(OWN_BAD)/reset_clear_arcs_off.tsv \
 		$(TREE_OPENROAD) scripts/reset_assert_timing.tcl)

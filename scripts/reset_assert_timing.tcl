@@ -51,14 +51,16 @@ if {[dict size $chip_flops] == 0} {
 # the datapath reset is asserted by a core_clk edge of datapath_hold, and its
 # clear reaches further registers through the clear arcs of the datapath
 # flops, which the timer leaves untimed unless told to follow them. The mask
-# register rises on the same edge as the hold and stays high while the clear
-# spreads, so it is held at 1.
+# rises on the same edge as the hold and stays high while the clear spreads,
+# so it is held at 1 at the two mask cells.
 if {[info exists ::env(RESET_CLEAR_ARCS)] && $::env(RESET_CLEAR_ARCS) eq "0"} {
     set sta_preset_clear_arcs_enabled 0
 } else {
     set sta_preset_clear_arcs_enabled 1
 }
-set_case_analysis 1 [get_pins u_core.u_regs.datapath_mask_reg/Q]
+if {![info exists ::env(RESET_MASK_HELD)] || $::env(RESET_MASK_HELD) ne "0"} {
+    set_case_analysis 1 [get_pins {u_core.u_lookup.u_lookup_mask/A u_core.u_lookup.u_frame_mask/A}]
+}
 
 set source [get_cells u_core.u_regs.datapath_hold_reg]
 set through [get_pins u_core.u_core_datapath_reset_sync.stage2_reg/Q]

@@ -69,7 +69,7 @@ reason = "the chip reset is asserted asynchronously and released through each do
 scheme = "reset"
 from = ["u_core.u_regs.datapath_hold_reg"]
 to = ["u_core.u_bus_datapath_reset_sync.stage1_reg", "u_core.u_bus_datapath_reset_sync.stage2_reg"]
-reason = "the datapath hold reaches the bus domain only at its reset synchronizer, which releases it on bus_clk. Its assertion clears the bus side's datapath at any phase, and no register outside the datapath reset samples those flops through logic, since bus_in and line_out take each event into a flop of the datapath reset before its toggle. In the core domain the assertion is launched by core_clk, and the lookup outputs that reach registers of the chip reset pass a mask that rises on the same edge (make reset-assert-timing: no such register reached through the clear arcs with the mask held)"
+reason = "the datapath hold reaches the bus domain only at its reset synchronizer, which releases it on bus_clk. Its assertion clears the bus side's datapath at any phase, and no register outside the datapath reset samples those flops through logic, since bus_in and line_out take each event into a flop of the datapath reset before its toggle. In the core domain the assertion is launched by core_clk, and the lookup outputs that reach registers of the chip reset pass a mask that rises on the same edge; with the mask held, what the clear arcs still reach of the chip reset meets setup and hold (make reset-assert-timing)"
 
 [[crossing]]
 scheme = "synchroniser"
