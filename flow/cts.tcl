@@ -63,6 +63,86 @@ foreach inst [$block getInsts] {
     puts "[$inst getName]: [llength $loads] loads split into $groups groups"
 }
 
+# spread leaves
+# a FIFO word's 18 flops lie in the channels on both sides of a macro, and the
+# tree builder can hang flops of two channels on one leaf buffer, whose wire
+# then gives them a slow edge (218 ps at the typical corner over 400 um). A
+# leaf whose flops span more than cts_leaf_span is split at the widest gap
+# along its longer side, each part behind a buffer of the leaf buffer's size
+# at its centre, until every part is within the span.
+proc leaf_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            return {}
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+    return $loads
+}
+
+proc load_span {loads} {
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+set spread_report [open $report_dir/cts_spread_leaves.tsv w]
+puts $spread_report "net\tloads\tspan_um\tparts"
+set limit [expr {$cts_leaf_span * $dbu}]
+set spread_index 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    set loads [leaf_loads $net]
+    if {[llength $loads] < 2 || [tcl::mathop::+ {*}[load_span $loads]] <= $limit} {
+        continue
+    }
+    set span [expr {[tcl::mathop::+ {*}[load_span $loads]] / double($dbu)}]
+    set parts [list $loads]
+    set done {}
+    while {[llength $parts] > 0} {
+        set part [lindex $parts 0]
+        set parts [lrange $parts 1 end]
+        if {[llength $part] < 2 || [tcl::mathop::+ {*}[load_span $part]] <= $limit} {
+            lappend done $part
+            continue
+        }
+        lassign [load_span $part] width height
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set part [lsort -integer -index $axis $part]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $part]} {incr i} {
+            set gap [expr {[lindex $part $i $axis] - [lindex $part [expr {$i - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        lappend parts [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
+    }
+    foreach part $done {
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
+        insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+            -load_pins [lmap load $part {get_pins [lindex $load 2]}] -location [list $x $y] \
+            -buffer_name leaf_split_$spread_index -net_name leaf_split_${spread_index}_out
+        incr spread_index
+    }
+    puts $spread_report [format "%s\t%d\t%.1f\t%d" [$net getName] [llength $loads] $span [llength $done]]
+}
+close $spread_report
+puts "spread leaves: $spread_index buffers, listed in $report_dir/cts_spread_leaves.tsv"
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -114,6 +114,7 @@ set cts_sink_buffer sg13g2_buf_4
 set cts_dummy_load -dont_use_dummy_load
 set cts_max_wire 400
 set cts_max_fanout 8
+set cts_leaf_span 300
 set clock_domains {core_clk bus_clk spi_clk}
 set clock_gate_cells {sg13g2_slgcp_* sg13g2_lgcp_*}
 set gate_output_buffer sg13g2_buf_8
