@@ -178,3 +178,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 329,185
+   * - Release 1.2, reset mend run (release_1_2_reset_run)
+     - 27556aa, clean clone brought forward in place
+     - GDS, sign-off complete, SIGNOFF FAIL on clocks, open with updated pending: clock slew 168.5 ps on 2 pins, core_clk shift port skew 1.268 ns; reset mends laid out; logic power 16.812 mW
+     - +0.199 (signoff, extracted)
+     - 0
+     - +0.050
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 332,505

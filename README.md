@@ -8,7 +8,7 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Release 1.2 routed layout, clock balance run](runs/craterlet_1_2_skew_run.png)
+![Release 1.2 routed layout, reset mend run](runs/craterlet_1_2_reset_run.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -24,32 +24,32 @@ The power check now reads the peak of the workload, the bank copy after a
 mixed-order commit, with the macros' access energy counted in simulation
 (runs/power_baseline.rst).
 
-Release 1.2 is **not signed off**. Its release run, `make signoff` from a
-clean checkout of f803ed2 (runs/release_1_2_release_run.rst), failed on the
-port-register skew of `bus_clk`. The clock balance run
-(runs/release_1_2_skew_run.rst), `make signoff` on the main tree's build of
-6ead350, fixes that skew (0.178 ns against 0.5) with delay buffers for the
-domain's ungated flops and a buffer at each far clock gate output. The same
-buffers put one register 16 ps past the shift-mode port skew limit of
-`core_clk` (1.216 ns against 1.2), which now stands in signoff/pending beside
-the routing tool item and the own clock-balance report. A clean checkout
-that ran `make signoff` alongside, restarted once in the same folder at
-6ead350 after an interruption, ended in SIGNOFF OPEN on those two sign-off
-rows with the same figures. Figures below are
-from the clock balance run unless named.
+Release 1.2 is **not signed off**. Its latest layout is the reset mend run
+(runs/release_1_2_reset_run.rst), `make signoff` in a clean clone at
+27556aa. It carries the reset mends (specification, Resets): the event flops
+of the bus input and line output, the core domain's lookup mask, and the SRAM
+wrapper's check that leaves out the change made by `rst_n`. Sign-off passed
+every check but clocks and the routing tool item, and with signoff/pending
+updated from it the clocks check reads open on two rows: the clock slew at
+the typical corner (168.5 ps against 150 on 2 of 2,700 pins) and the
+shift-mode port skew of `core_clk` (1.268 ns against 1.2). Every own check
+passed, `make reset-assert-timing` among them. Figures below are from the
+reset mend run unless named; the clock balance run of 6ead350
+(runs/release_1_2_skew_run.rst) is the layout before the mends.
 
-| Target | Required | 1.2, clock balance run (6ead350) | 1.2 release run (f803ed2) | 1.1 on the same basis | State |
+| Target | Required | 1.2, reset mend run (27556aa) | 1.2, clock balance run (6ead350) | 1.1 on the same basis | State |
 | --- | --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.470 mW, 39.7% below | 16.284 mW | 27.320 mW (power baseline) | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.120 ns | +0.046 ns | +0.135 ns | met |
-| Hold, every mode and corner | no negative slack | +0.051 ns | +0.034 ns | +0.106 ns | met |
-| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | 0.178 ns | 0.691 ns | met | met |
-| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.216 ns (b_q[7]) | met | 0.565 ns | open |
-| Static drop at the peak power | 1.6% per rail | 0.553% on VDD, 0.470% on VSS | 0.550%, 0.478% | 0.673%, 0.732% | met |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.812 mW, 38.5% below | 16.470 mW | 27.320 mW (power baseline) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.199 ns | +0.120 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.050 ns | +0.051 ns | +0.106 ns | met |
+| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | passed | 0.178 ns | met | met |
+| Clock slew at the typical corner | 150 ps | 168.5 ps (2 of 2,700 pins) | 146.8 ps | 100.9 ps | open |
+| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.268 ns (a_q[3]) | 1.216 ns | 0.565 ns | open |
+| Static drop at the peak power | 1.6% per rail | 0.546% on the worse rail | 0.553%, 0.470% | 0.673%, 0.732% | met |
 | Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | passed | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 86.7% and 95.0% | passed | passed | met |
-| Spares, decap | 2% within 150 um, 70% | 2.50%, farthest 136.2 um; 75.1% | 2.52%, 77.7% | 2.20%, 78.0% | met |
-| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.997 ns on core_clk, 1.602 ns on bus_clk (own report) | 1.041 ns, 2.320 ns | | open |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 93.3% and 95.0% | 86.7% and 95.0% mutants | passed | met |
+| Spares, decap | 2% within 150 um, 70% | 2.47%, farthest 138.9 um; 77.5% | 2.50%, 136.2 um; 75.1% | 2.20%, 78.0% | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.966 ns on core_clk, 1.470 ns on bus_clk (own report) | 0.997 ns, 1.602 ns | | open |
 
 On the clock balance run's layout, `make views` wrote and read back 14
 views, `make merge-base` removed only fill from the keep-out, and `make
@@ -136,8 +136,8 @@ equals the 1.0 release run's (f6ba9c1), which is given beside it.
 | --- | --- | --- | --- | --- |
 | Sustained throughput across a mixed-order commit | 1000 permille | 1000 permille, three core clock phases and offsets, on RTL and both netlists | the same | met |
 | Frame pulse latency, pin to pin | 1,080 + K, K at most 32, fixed | 1,096 in every run, spread 0 | the same | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.135 ns (func and bist, slow; 0.135466) | +0.135 ns (0.135316) | met |
-| Hold, every mode and corner, extracted | no negative slack | +0.106 ns (func, bist and shift, fast; 0.106106) | +0.106 ns (0.106136) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.199 ns | +0.120 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.050 ns | +0.051 ns | +0.106 ns | met |
 | Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | the same | met |
 | LVS of the GDS | clean | 20 of 20 items | 20 of 20 items | met |
 | DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included | sign-off's DRC: 0 violations; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square (sixth run's GDS, the same layout) | met by sign-off; the kit's deck marks the kit's cells (above) |
