@@ -28,6 +28,14 @@ repair_clock_nets -max_wire_length $cts_max_wire
 # root), and the kit's fanout limit of 8 holds on clocks too, so such a
 # buffer's loads are split into groups by position, each behind a buffer of
 # the same size
+proc buffer_group {inst net group name} {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $::dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $::dbu}]
+    insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
+        -load_pins [lmap load $group {get_pins [lindex $load 2]}] -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_out
+}
+
 set split_index 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]]} {
@@ -52,12 +60,7 @@ foreach inst [$block getInsts] {
     set groups [expr {([llength $loads] + $cts_max_fanout - 1) / $cts_max_fanout}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
-        set group [lrange $loads $first [expr {$first + $size - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]) / $dbu}]
-        insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
-            -load_pins [lmap load $group {get_pins [lindex $load 2]}] -location [list $x $y] \
-            -buffer_name clock_split_$split_index -net_name clock_split_${split_index}_out
+        buffer_group $inst $net [lrange $loads $first [expr {$first + $size - 1}]] clock_split_$split_index
         incr split_index
     }
     puts "[$inst getName]: [llength $loads] loads split into $groups groups"
@@ -103,10 +106,13 @@ foreach net [$block getNets] {
     }
     set inst [$driver getInst]
     set loads [leaf_loads $net]
-    if {[llength $loads] < 2 || [tcl::mathop::+ {*}[load_span $loads]] <= $limit} {
+    if {[llength $loads] < 2} {
         continue
     }
-    set span [expr {[tcl::mathop::+ {*}[load_span $loads]] / double($dbu)}]
+    set span [tcl::mathop::+ {*}[load_span $loads]]
+    if {$span <= $limit} {
+        continue
+    }
     set parts [list $loads]
     set done {}
     while {[llength $parts] > 0} {
@@ -131,14 +137,11 @@ foreach net [$block getNets] {
         lappend parts [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
     }
     foreach part $done {
-        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 0}]] / double([llength $part]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / double([llength $part]) / $dbu}]
-        insert_buffer -buffer_cell [[$inst getMaster] getName] -net [$net getName] \
-            -load_pins [lmap load $part {get_pins [lindex $load 2]}] -location [list $x $y] \
-            -buffer_name leaf_split_$spread_index -net_name leaf_split_${spread_index}_out
+        buffer_group $inst $net $part leaf_split_$spread_index
         incr spread_index
     }
-    puts $spread_report [format "%s\t%d\t%.1f\t%d" [$net getName] [llength $loads] $span [llength $done]]
+    puts $spread_report [format "%s\t%d\t%.1f\t%d" [$net getName] [llength $loads] [expr {$span / double($dbu)}] \
+        [llength $done]]
 }
 close $spread_report
 puts "spread leaves: $spread_index buffers, listed in $report_dir/cts_spread_leaves.tsv"
