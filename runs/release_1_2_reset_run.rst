@@ -177,6 +177,9 @@ forward from 03fc01d to 27556aa in the same folder, and each stage ran again
 where its inputs' content changed (from synthesis at 0f48f4d and at
 27556aa, whose settings changed). The hand-off views, merge base, board
 outputs, the kit's DRC deck and ``make own-checks-bad`` were not run on this
-layout, and ``make release-1.1`` was not run. The clock slew and the
+layout, and ``make release-1.1`` was not run. The tree stage's code was tidied after the run
+(bfcef41, one proc for the two buffer splits); run again from this run's
+placed database it writes the same DEF, but the later stages were not run
+again from it. The clock slew and the
 shift-mode skew stand in signoff/pending, and the clock balance row stays as
 before, not measured again.
