@@ -312,3 +312,167 @@ proc buffer_macro_inputs {prefix file} {
     puts "$index macro inputs buffered, listed in $file"
     return $index
 }
+
+# antenna diodes at the SRAMs: OpenROAD's antenna check does not add the wire
+# inside an SRAM up to its gates, and the metal between an SRAM and the top's
+# gates joins a driver's diffusion only through whatever layers the route
+# takes, so a diode goes beside every input pin of a macro and beside every
+# gate that one of its outputs drives; a target whose net has a diode within
+# the reach of the diode's start keeps it, so a later round adds diodes only
+# where a repair moved a pin to a new net or a gate away. The pads are left
+# to the antenna check on the GDS: their core-side pins face the core edge,
+# where for the south-east pads the keep-out begins, so a diode would land
+# tens of um away, on nets of the line bus that are balanced by hand
+proc hardened_cell {inst} {
+    return [[$inst getMaster] isBlock]
+}
+
+# where a pin's diode starts: outside the cell on the side that the pin
+# faces, past the halo where the rows begin, and inside the core
+proc diode_start {inst x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set offset [expr {round(($::macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+        west  {set x [expr {[$box xMin] - $offset - $width}]}
+        east  {set x [expr {[$box xMax] + $offset}]}
+        south {set y [expr {[$box yMin] - $offset - $height}]}
+        north {set y [expr {[$box yMax] + $offset}]}
+    }
+    set core [$block getCoreArea]
+    return [list [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}] \
+        [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]]
+}
+
+# each target as {pin iterm x y side}, with the diode's start in database
+# units: for a pin outside the cell, for a gate at its east edge; inputs and
+# outputs only, on nets that reach a standard cell
+proc macro_diode_targets {} {
+    set block [ord::get_db_block]
+    set targets {}
+    foreach inst [$block getInsts] {
+        if {![hardened_cell $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set direction [[$iterm getMTerm] getIoType]
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set gates {}
+            set core_pins 0
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {[hardened_cell $other_inst]} {
+                    continue
+                }
+                incr core_pins
+                if {[[$other_inst getMaster] getName] ne $::antenna_diode && [$other isInputSignal]} {
+                    lappend gates $other
+                }
+            }
+            if {$core_pins == 0} {
+                continue
+            }
+            if {$direction eq "INPUT"} {
+                set box [$iterm getBBox]
+                lappend targets [list $name $iterm {*}[diode_start $inst \
+                    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] input]
+            } elseif {$direction eq "OUTPUT"} {
+                foreach gate $gates {
+                    set box [[$gate getInst] getBBox]
+                    lappend targets [list "[[$gate getInst] getName]/[[$gate getMTerm] getName]" $gate \
+                        [$box xMax] [$box yMin] "driven by $name"]
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+# the nearest diode on a target's net, as {distance_um diode}, or {} for none
+proc nearest_diode {iterm x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best {}
+    foreach other [[$iterm getNet] getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] getName] ne $::antenna_diode} {
+            continue
+        }
+        set box [$inst getBBox]
+        set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+        set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+        set distance [expr {hypot($dx, $dy) / $dbu}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    return $best
+}
+
+# adds the missing diodes at their starts, placed but not legal, and returns
+# them
+proc add_macro_diodes {prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set reach [expr {$::macro_diode_reach}]
+    set added {}
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+        incr index
+    }
+    foreach target [macro_diode_targets] {
+        lassign $target name iterm x y side
+        set nearest [nearest_diode $iterm $x $y]
+        if {$nearest ne "" && [lindex $nearest 0] <= $reach} {
+            continue
+        }
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        if {$diode eq "NULL"} {
+            error "cannot add diode ${prefix}_$index"
+        }
+        incr index
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect [$iterm getNet]
+        lappend added $diode
+    }
+    puts "[llength $added] diodes added at macro pins and the gates that they drive"
+    return $added
+}
+
+# every target with its nearest diode and that diode's distance from the
+# start; returns how many have none within the reach
+proc report_macro_diodes {file} {
+    set report [open $file w]
+    puts $report "target\tside\tnet\tdiode\tdistance_um"
+    set missing 0
+    set targets [macro_diode_targets]
+    foreach target $targets {
+        lassign $target name iterm x y side
+        set nearest [nearest_diode $iterm $x $y]
+        if {$nearest eq ""} {
+            set diode -
+            set distance -
+            incr missing
+        } else {
+            lassign $nearest distance inst
+            set diode [$inst getName]
+            if {$distance > $::macro_diode_reach} {
+                incr missing
+            }
+            set distance [format %.2f $distance]
+        }
+        puts $report "$name\t$side\t[[$iterm getNet] getName]\t$diode\t$distance"
+    }
+    close $report
+    puts "[llength $targets] diode targets at macros, $missing without a diode within $::macro_diode_reach um, listed in $file"
+    return $missing
+}

@@ -207,6 +207,10 @@ if {$mode eq "shift"} {
         -skip_buffer_removal -skip_gate_cloning
 }
 
+# a diode beside each hardened cell's pin and each gate that it drives,
+# where the repair moved one to a new net or away from its diode
+add_macro_diodes ${eco_name}_macro_diode
+
 # wire capacitance of every net that the repair created or changed, as the
 # repair saw it
 proc wire_capacitance {net} {
@@ -348,6 +352,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     set violations [router_violations $drc_report]
 }
 set antenna_nets [check_antennas -report_file $report_dir/${eco_name}_antennas.txt]
+set diodes_missing [report_macro_diodes $report_dir/${eco_name}_macro_diodes.tsv]
 global_connect
 
 set report [open $report_dir/$eco_name.txt w]
@@ -358,6 +363,7 @@ puts $report "removed_decap $removed_decap"
 puts $report "rerouted_nets [dict size $rerouted]"
 puts $report "antenna_diodes $diodes"
 puts $report "antenna_nets_left $antenna_nets"
+puts $report "macro_diode_targets_without_diode $diodes_missing"
 puts $report "router_violations $violations"
 close $report
 puts [exec cat $report_dir/$eco_name.txt]

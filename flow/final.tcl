@@ -6,6 +6,7 @@ set_propagated_clock [all_clocks]
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+report_macro_diodes $report_dir/final_macro_diodes.tsv
 
 set block [ord::get_db_block]
 set physical {}

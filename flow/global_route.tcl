@@ -36,6 +36,15 @@ recover_power $report_dir/global_route_power_recovery.tsv $route_setup_margin $s
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_power.rpt
 
+# diodes at the macro pins and at the gates that a macro drives, after the
+# last repair that can move a pin to a new net; a second round places the
+# diodes that legalization took out of reach
+global_route -start_incremental
+for {set round 0} {$round < 2 && [llength [add_macro_diodes macro_diode]] > 0} {incr round} {
+    detailed_placement
+}
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_diodes.rpt
+
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 
@@ -96,6 +105,7 @@ global_route -end_incremental -congestion_report_file $report_dir/global_route_c
 repair_antennas $antenna_diode -jumper_only -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 check_antennas -report_file $report_dir/global_route_antennas.txt
+report_macro_diodes $report_dir/global_route_macro_diodes.tsv
 global_connect
 
 set_case_analysis 0 [get_ports scan_en]
