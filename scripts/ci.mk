@@ -1,12 +1,12 @@
 # the landing test: model, bench, coverage and mutants, the flow through
-# global placement with its checks, and the early sign-off on the placed
-# database
+# global placement with its checks, the early sign-off on the placed
+# database, and the strict antenna check on its small layouts
 CI_DIR := build/ci
 CI_JOBS ?= 8
 
 .PHONY: test model-test bench-test early-test
 
-test: model-test bench-test ci-flow early-test
+test: model-test bench-test ci-flow early-test antenna-strict-bad
 
 model-test:
 	$(PYTHON) model/craterlet_model.py --self-test

@@ -9,7 +9,7 @@ TARGET_INPUTS := --pad-map flow/pad_map.tsv --settings flow/settings.tcl
 .PHONY: own-checks own-checks-bad scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets
 
 OWN_CHECKS := check-floorplan scan-shift-sim xcheck-rtl xcheck-synth xcheck-final check-targets clock-tree-report \
-	check-release-floorplan reset-assert-timing
+	check-release-floorplan reset-assert-timing antenna-strict
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -37,7 +37,7 @@ define expect_failure
 endef
 
 # each check must fail on a broken copy of its input
-own-checks-bad: clock-tree-report-bad check-release-floorplan-bad reset-assert-timing-bad
+own-checks-bad: clock-tree-report-bad check-release-floorplan-bad reset-assert-timing-bad antenna-strict-bad
 	mkdir -p $(OWN_BAD)
 
 # scan chains
@@ -165,3 +165,44 @@ stage-slack:
 			SLACK_OUT=$(BUILD_DIR)/reports/$(notdir $(basename $(SLACK_ODB)))_$$mode \
 			$(TREE_OPENROAD) scripts/mode_slack.tcl > $(BUILD_DIR)/logs/stage_slack_$$mode.log 2>&1 || exit 1; \
 	done
+
+# antennas on the final GDS, the macros' metal and gates included, with a
+# diffusion counted only from the metal that joins it; the stricter copy of
+# the kit's deck is written at run time in the check's folder, and the stage
+# stamp skips the run while the GDS, the kit's deck and the script are the
+# same (about half an hour on the chip)
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef \
+	bondpad_70x70.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)
+ANTENNA_THREADS ?= 8
+ANTENNA_CHECK := python3 scripts/antenna_strict.py --kit-deck $(ANTENNA_DECK) --threads $(ANTENNA_THREADS)
+
+.PHONY: antenna-strict antenna-strict-bad
+
+antenna-strict:
+	@$(STAGE) antenna_strict "scripts/antenna_strict.py $(ANTENNA_DECK) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def" \
+		$(ANTENNA_CHECK) --gds $(BUILD_DIR)/6_final.gds --top $(TOP) --def $(BUILD_DIR)/6_final.def \
+		--lef $(ANTENNA_LEFS) --out $(OWN_DIR)/antenna_strict
+	grep -E "^(PASS|FAIL) " $(BUILD_DIR)/logs/antenna_strict.log
+
+# small layouts from the kit's cells: a gate's wire over the limit, one
+# within 220, a diode that only Metal2 joins (which the kit's deck counts)
+# and a diode on the gate's own Metal1, then a missing GDS and a deck that
+# the copy cannot be made from
+ANTENNA_BAD := $(OWN_BAD)/antenna
+
+antenna-strict-bad:
+	mkdir -p $(ANTENNA_BAD)
+	for case in gate_wire within_limit diode_above diode_beside; do \
+		$(PYTHON_EXE) tests/cases/antenna_cases.py --case $$case --out $(ANTENNA_BAD)/$$case.gds || exit 1; \
+	done
+	$(call expect_failure,antenna_gate_wire,antenna ratios: 2 gates flagged,$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/gate_wire.gds --top antenna_case --out $(ANTENNA_BAD)/gate_wire)
+	$(call expect_failure,antenna_diode_above,antenna ratios: 2 gates flagged,$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/diode_above.gds --top antenna_case --out $(ANTENNA_BAD)/diode_above)
+	$(call expect_failure,antenna_no_gds,antenna run: no GDS,$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/missing.gds --top antenna_case --out $(ANTENNA_BAD)/missing)
+	$(call expect_failure,antenna_deck_changed,antenna run: the kit's deck has 0,python3 scripts/antenna_strict.py --kit-deck $(ANTENNA_BAD)/gate_wire/antenna_strict.drc --threads 2 --gds $(ANTENNA_BAD)/gate_wire.gds --top antenna_case --out $(ANTENNA_BAD)/deck_changed)
+	$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/within_limit.gds --top antenna_case --out $(ANTENNA_BAD)/within_limit \
+		> $(ANTENNA_BAD)/within_limit.log 2>&1 || { cat $(ANTENNA_BAD)/within_limit.log; exit 1; }
+	grep -m1 "^PASS antenna ratios: 2 gates flagged (14 items), 0 fail, 2 over the limit stand" $(ANTENNA_BAD)/within_limit.log
+	$(ANTENNA_CHECK) --gds $(ANTENNA_BAD)/diode_beside.gds --top antenna_case --out $(ANTENNA_BAD)/diode_beside \
+		> $(ANTENNA_BAD)/diode_beside.log 2>&1 || { cat $(ANTENNA_BAD)/diode_beside.log; exit 1; }
+	grep -m1 "^PASS antenna ratios: 0 gates flagged" $(ANTENNA_BAD)/diode_beside.log

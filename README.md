@@ -168,6 +168,26 @@ by `make own-checks`) fails on any signal wire above Metal5 and on any port pin
 above Metal5 that is not on its own bond pad. Two broken databases show it
 failing (`make own-checks-bad`).
 
+Sign-off's antenna item does not show faults on the nets into the macros,
+OpenROAD's antenna check counts none of the metal inside a macro, and the
+kit's antenna deck passes a gate whose net any diffusion joins, even where
+only a higher metal joins it. `make antenna-strict`
+(run by `make own-checks`) runs a stricter copy of the kit's deck on the
+final GDS, the macros' and pads' metal and gates included: the copy is
+written at run time in the check's folder from the kit's deck, counts a
+driver's or a diode's diffusion only from the metal that joins it, and judges
+every net against the limit of 200 for an unprotected gate. A ratio above the
+limit but not above 220 is listed and stands, since the copy is stricter than
+the kit's rule; anything above 220, and any via, poly, contact or diode item,
+fails. It takes about half an hour on the chip. `make antenna-strict-bad`
+(in `make test` and `make own-checks-bad`) shows it failing on two small
+layouts from the kit's cells, a gate's wire over the limit and the same wire
+with a diode that only Metal2 joins, which the kit's deck passes, and on a
+missing GDS and a deck that the copy cannot be made from, and passing on a
+ratio of 211 and on a diode on the gate's own Metal1. The flow puts a diode
+beside every macro input pin and every gate that a macro drives
+(specification, Antenna diodes at the macros).
+
 The project's own checks also cover what the command does not measure: a scan
 shift simulation through both chains on the final netlist, a four-state
 simulation in which no control output is unknown after reset, and the spare,
@@ -189,12 +209,12 @@ flow reads at run time.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The landing test that `.ci/run` calls: the model's self-test, the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make test` | The landing test that `.ci/run` calls: the model's self-test, the bench, coverage and mutants under `signoff`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the strict antenna check on its small layouts |
 | `make place` | Synthesis, floorplan with pad ring, scan replacement, power grid, placement |
 | `make gds` | Scan stitching, clock trees, spare cells, routing, decap, the ECO stages on the routed design, fill, final netlist and GDS with seal ring and density fill |
 | `make signoff` | Every stage, then `signoff run signoff/craterlet.toml --record` and the own checks |
 | `make release-1.0`, `make release-1.1` | The release rebuilt from its commit in `build/release_1.0` or `build/release_1.1` by its own `make signoff`, and its figures compared with that commit's records |
-| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets |
+| `make own-checks` | Scan shift simulation, four-state reset simulation, spare-cell, decap, keep-out, pad-side and signal-layer targets, reset assertion timing, and the strict antenna check on the GDS |
 | `make own-checks-bad` | Each own check run on a broken input, which it must fail |
 | `make slack-compare` | The flow's timing of the final database (the ECO's view) beside sign-off's, for the worst endpoints |
 | `make views` | Hand-off views: GDS, LEF abstract, Liberty per corner, netlists, SPEF, SDC per mode, pad map and a manifest, each read back by its consumer (`make views-bad` shows the read-back failing on broken views) |
