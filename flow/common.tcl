@@ -313,16 +313,17 @@ proc buffer_macro_inputs {prefix file} {
     return $index
 }
 
-# antenna diodes at the SRAMs: OpenROAD's antenna check does not add the wire
-# inside an SRAM up to its gates, and the metal between an SRAM and the top's
-# gates joins a driver's diffusion only through whatever layers the route
-# takes, so a diode goes beside every input pin of a macro and beside every
-# gate that one of its outputs drives; a target whose net has a diode within
-# the reach of the diode's start keeps it, so a later round adds diodes only
-# where a repair moved a pin to a new net or a gate away. The pads are left
-# to the antenna check on the GDS: their core-side pins face the core edge,
-# where for the south-east pads the keep-out begins, so a diode would land
-# tens of um away, on nets of the line bus that are balanced by hand
+# antenna diodes at the SRAMs: OpenROAD's antenna check counts none of the
+# metal inside a macro, and the metal between an SRAM and the top's gates
+# joins a diffusion only through whatever layers the route takes, so every
+# input pin of a macro and every gate that a macro output drives needs a
+# diffusion beside it: a diode, or for a pin the driving cell's own output.
+# A target is covered where one lies within the reach of its diode's start,
+# so a later round adds diodes only where a repair moved a pin to a new net
+# or a gate away. The pads are left to the antenna check on the GDS: their
+# core-side pins face the core edge, where for the south-east pads the
+# keep-out begins, so a diode would land tens of um away, on nets of the
+# line bus that are balanced by hand
 proc hardened_cell {inst} {
     return [[$inst getMaster] isBlock]
 }
@@ -349,7 +350,7 @@ proc diode_start {inst x y} {
         [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]]
 }
 
-# each target as {pin iterm x y side}, with the diode's start in database
+# each target as {name iterm x y side}, with the diode's start in database
 # units: for a pin outside the cell, for a gate at its east edge; inputs and
 # outputs only, on nets that reach a standard cell
 proc macro_diode_targets {} {
@@ -397,19 +398,28 @@ proc macro_diode_targets {} {
     return $targets
 }
 
-# the nearest diode on a target's net, as {distance_um diode}, or {} for none
-proc nearest_diode {iterm x y} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# the distance in um from a point to a cell's outline
+proc cell_distance {inst x y} {
+    set box [$inst getBBox]
+    set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
+    set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
+    return [expr {hypot($dx, $dy) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# the nearest diffusion that protects a target, as {distance_um cell}, or {}
+# for none: a diode on its net, or for a macro pin the net's driver, if that
+# is a standard cell
+proc nearest_diffusion {iterm x y side} {
     set best {}
     foreach other [[$iterm getNet] getITerms] {
         set inst [$other getInst]
-        if {[[$inst getMaster] getName] ne $::antenna_diode} {
+        if {[hardened_cell $inst]} {
             continue
         }
-        set box [$inst getBBox]
-        set dx [expr {max([$box xMin] - $x, $x - [$box xMax], 0)}]
-        set dy [expr {max([$box yMin] - $y, $y - [$box yMax], 0)}]
-        set distance [expr {hypot($dx, $dy) / $dbu}]
+        if {[[$inst getMaster] getName] ne $::antenna_diode && !($side eq "input" && [$other isOutputSignal])} {
+            continue
+        }
+        set distance [cell_distance $inst $x $y]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $inst]
         }
@@ -417,21 +427,101 @@ proc nearest_diode {iterm x y} {
     return $best
 }
 
-# adds the missing diodes at their starts, placed but not legal, and returns
-# them
-proc add_macro_diodes {prefix} {
+# free places for diodes: every row segment with the cells that no
+# legalization moves and the diodes already placed, as sorted intervals
+proc diode_rows {} {
     set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$row getSite] getWidth] \
+            [$row getOrient] {}]
+    }
+    foreach inst [$block getInsts] {
+        set status [$inst getPlacementStatus]
+        if {[hardened_cell $inst] || !($status in {FIXED FIRM LOCKED COVER}
+            || [[$inst getMaster] getName] eq $::antenna_diode)} {
+            continue
+        }
+        set box [$inst getBBox]
+        set index 0
+        foreach row $rows {
+            lassign $row x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                lset rows $index 6 [lsort -integer -index 0 [concat [lindex $row 6] \
+                    [list [list [$box xMin] [$box xMax]]]]]
+            }
+            incr index
+        }
+    }
+    return $rows
+}
+
+# the nearest free, site-aligned place for a diode of the given width to a
+# start, within the reach, as {row_index x distance}, or {} for none
+proc diode_place {rows x y width reach} {
+    set best {}
+    set index -1
+    foreach row $rows {
+        incr index
+        lassign $row x0 y0 x1 y1 site orient taken
+        set dy [expr {abs($y0 - $y)}]
+        if {$dy > $reach || ($best ne "" && $dy >= [lindex $best 2])} {
+            continue
+        }
+        set first [expr {$x0 + max(0, round(double($x - $x0) / $site)) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            set found ""
+            foreach candidate [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
+                if {$candidate < $x0 || $candidate + $width > $x1} {
+                    continue
+                }
+                set free 1
+                foreach interval $taken {
+                    lassign $interval a b
+                    if {$candidate < $b && $candidate + $width > $a} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set found $candidate
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set distance [expr {hypot($found - $x, $dy)}]
+                if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 2])} {
+                    set best [list $index $found $distance]
+                }
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# adds a diode for each target that no diffusion covers, at the nearest free
+# site to its start among the rows, with the given placement status, and
+# returns the new diodes; a diode that finds no free site within the reach
+# starts at its start, PLACED, for the legalization to place
+proc add_macro_diodes {prefix {status PLACED}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::antenna_diode]
-    set reach [expr {$::macro_diode_reach}]
+    set width [$master getWidth]
+    set reach [expr {round($::macro_diode_reach * $dbu)}]
+    set rows [diode_rows]
     set added {}
+    set unsited 0
     set index 0
     while {[$block findInst ${prefix}_$index] ne "NULL"} {
         incr index
     }
     foreach target [macro_diode_targets] {
         lassign $target name iterm x y side
-        set nearest [nearest_diode $iterm $x $y]
-        if {$nearest ne "" && [lindex $nearest 0] <= $reach} {
+        set nearest [nearest_diffusion $iterm $x $y $side]
+        if {$nearest ne "" && [lindex $nearest 0] <= $::macro_diode_reach} {
             continue
         }
         set diode [odb::dbInst_create $block $master ${prefix}_$index]
@@ -439,40 +529,52 @@ proc add_macro_diodes {prefix} {
             error "cannot add diode ${prefix}_$index"
         }
         incr index
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
+        set place [diode_place $rows $x $y $width $reach]
+        if {$place eq ""} {
+            incr unsited
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+        } else {
+            lassign $place row_index site_x
+            set row [lindex $rows $row_index]
+            $diode setOrient [lindex $row 5]
+            $diode setLocation $site_x [lindex $row 1]
+            lset rows $row_index 6 [lsort -integer -index 0 [concat [lindex $row 6] \
+                [list [list $site_x [expr {$site_x + $width}]]]]]
+            $diode setPlacementStatus $status
+        }
         [$diode findITerm A] connect [$iterm getNet]
         lappend added $diode
     }
-    puts "[llength $added] diodes added at macro pins and the gates that they drive"
+    puts "[llength $added] diodes added at macro pins and the gates that they drive, $unsited without a free site within the reach"
     return $added
 }
 
-# every target with its nearest diode and that diode's distance from the
-# start; returns how many have none within the reach
+# every target with its nearest diffusion and that one's distance from the
+# diode's start; returns how many have none within the reach
 proc report_macro_diodes {file} {
     set report [open $file w]
-    puts $report "target\tside\tnet\tdiode\tdistance_um"
+    puts $report "target\tside\tnet\tdiffusion\tdistance_um"
     set missing 0
     set targets [macro_diode_targets]
     foreach target $targets {
         lassign $target name iterm x y side
-        set nearest [nearest_diode $iterm $x $y]
+        set nearest [nearest_diffusion $iterm $x $y $side]
         if {$nearest eq ""} {
-            set diode -
+            set cell -
             set distance -
             incr missing
         } else {
             lassign $nearest distance inst
-            set diode [$inst getName]
+            set cell [$inst getName]
             if {$distance > $::macro_diode_reach} {
                 incr missing
             }
             set distance [format %.2f $distance]
         }
-        puts $report "$name\t$side\t[[$iterm getNet] getName]\t$diode\t$distance"
+        puts $report "$name\t$side\t[[$iterm getNet] getName]\t$cell\t$distance"
     }
     close $report
-    puts "[llength $targets] diode targets at macros, $missing without a diode within $::macro_diode_reach um, listed in $file"
+    puts "[llength $targets] diode targets at macros, $missing without a diffusion within $::macro_diode_reach um, listed in $file"
     return $missing
 }

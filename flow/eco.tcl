@@ -207,8 +207,9 @@ if {$mode eq "shift"} {
         -skip_buffer_removal -skip_gate_cloning
 }
 
-# a diode beside each hardened cell's pin and each gate that it drives,
-# where the repair moved one to a new net or away from its diode
+# a diode beside each macro pin and each gate that a macro drives where the
+# repair moved one to a new net with no diffusion beside it, which the
+# legalization below places with the repair's cells
 add_macro_diodes ${eco_name}_macro_diode
 
 # wire capacitance of every net that the repair created or changed, as the
@@ -363,7 +364,7 @@ puts $report "removed_decap $removed_decap"
 puts $report "rerouted_nets [dict size $rerouted]"
 puts $report "antenna_diodes $diodes"
 puts $report "antenna_nets_left $antenna_nets"
-puts $report "macro_diode_targets_without_diode $diodes_missing"
+puts $report "macro_diode_targets_without_diffusion $diodes_missing"
 puts $report "router_violations $violations"
 close $report
 puts [exec cat $report_dir/$eco_name.txt]

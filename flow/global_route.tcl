@@ -37,11 +37,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_power.rpt
 
 # diodes at the macro pins and at the gates that a macro drives, after the
-# last repair that can move a pin to a new net; a second round places the
-# diodes that legalization took out of reach
+# last repair that can move a pin to a new net: each takes a free site near
+# its start and is held there while the logic is legalized around it, and a
+# further round covers the targets that legalization moved out of reach
 global_route -start_incremental
-for {set round 0} {$round < 2 && [llength [add_macro_diodes macro_diode]] > 0} {incr round} {
+for {set round 0} {$round < 3} {incr round} {
+    set diodes [add_macro_diodes macro_diode LOCKED]
+    if {[llength $diodes] == 0} {
+        break
+    }
     detailed_placement
+    foreach diode $diodes {
+        $diode setPlacementStatus PLACED
+    }
 }
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_diodes.rpt
 

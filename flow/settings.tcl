@@ -169,11 +169,13 @@ set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
-# a diode beside a macro's input pin or a gate that a macro drives counts as
-# beside it within this distance of its start, which for a pin is outside
-# the macro halo, where the rows begin; in the crowded channel of the lane A
-# macros, the first legalization took diodes up to 52 um from their starts
-set macro_diode_reach 60.0
+# a macro's input pin or a gate that a macro drives counts as protected by a
+# diffusion within this distance of its diode's start, which for a pin is
+# outside the macro halo, where the rows begin, so that a pin's wire to its
+# nearest diffusion stays within about 30 um; on the layout without diodes,
+# the antenna check on the GDS flagged gates inside one macro, near its
+# address pins, at ratios of 200 to 235
+set macro_diode_reach 20.0
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_gap_cells {sg13g2_fill_2 sg13g2_fill_1}
 set decap_coverage 0.78
