@@ -422,19 +422,25 @@ Antenna diodes at the macros
 OpenROAD's antenna check reads a macro from its LEF and counts none of the
 metal inside it, which the kit's LEF gives as up to 70 times a pin's gate
 area (``A_ADDR[5]``), 35% of the limit of 200. The metal between a macro and
-the top's gates also joins a driver only through whatever layers its route
+the top's gates also joins a diffusion only through whatever layers its route
 takes, so a gate can carry the lower layers alone while the chip is
-processed. Every input pin of the six
-macros therefore has an ``sg13g2_antennanp`` beside it, and so has every gate
-that a macro output drives: the flow places them after the last repair at
-global routing, outside the macro halo where the rows begin, and legalizes
-them with the rest, and each ECO round adds one where its repair moved a
-pin to a new net or a gate away from its diode. A diode counts as beside its
-target within 60 um of where it started. The pads' pins get none, because
-they face the core edge, where for the south-east pads the keep-out begins,
-so a diode would land tens of um away on nets of the line bus that are
-balanced by hand; the pads' gates are judged with the rest on the GDS
-(README, Checks outside the sign-off command).
+processed. Every input pin of the six macros and every gate that a macro
+output drives therefore has a diffusion beside it: an ``sg13g2_antennanp``,
+or for a pin the output of the cell that drives it. A target counts as
+covered where one lies within 20 um of its diode's start, which for a pin is
+just outside the macro halo, where the rows begin, and for a gate at its
+east edge.
+
+The flow adds the diodes after the last repair at global routing. Each takes
+the nearest free site to its start and is held there while the logic is
+legalized around it, and up to two further rounds cover the targets that the
+legalization moved out of reach. Each ECO round adds a diode where its repair
+moved a pin or a gate to a new net with no diffusion beside it.
+
+The pads' pins get none, because they face the core edge, where for the
+south-east pads the keep-out begins, so a diode would land tens of um away on
+nets of the line bus that are balanced by hand; the pads' gates are judged
+with the rest on the GDS (README, Checks outside the sign-off command).
 
 Keep-out
 ~~~~~~~~

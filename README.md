@@ -184,9 +184,9 @@ fails. It takes about half an hour on the chip. `make antenna-strict-bad`
 layouts from the kit's cells, a gate's wire over the limit and the same wire
 with a diode that only Metal2 joins, which the kit's deck passes, and on a
 missing GDS and a deck that the copy cannot be made from, and passing on a
-ratio of 211 and on a diode on the gate's own Metal1. The flow puts a diode
-beside every macro input pin and every gate that a macro drives
-(specification, Antenna diodes at the macros).
+ratio of 211 and on a diode on the gate's own Metal1. The flow puts a
+diffusion beside every macro input pin and every gate that a macro drives, a
+diode or the pin's own driver (specification, Antenna diodes at the macros).
 
 The project's own checks also cover what the command does not measure: a scan
 shift simulation through both chains on the final netlist, a four-state
