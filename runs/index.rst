@@ -187,3 +187,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 332,505
+   * - Release 1.2, antenna run (release_1_2_antenna_run)
+     - 48f630a, main-tree build, make signoff from synthesis
+     - GDS, sign-off complete, SIGNOFF OPEN (clocks and the routing tool item pending): diodes at the macros, strict antenna check on the GDS 0 gates flagged; clock slew 248.7 ps on 2 pins, core_clk shift port skew 1.224 ns; logic power 16.899 mW
+     - +0.133 (signoff, extracted)
+     - 0
+     - +0.057
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets, 0 gates in the strict check
+     - 338,863

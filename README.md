@@ -8,7 +8,7 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Release 1.2 routed layout, reset mend run](runs/craterlet_1_2_reset_run.png)
+![Release 1.2 routed layout, antenna run](runs/craterlet_1_2_antenna_run.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -24,32 +24,33 @@ The power check now reads the peak of the workload, the bank copy after a
 mixed-order commit, with the macros' access energy counted in simulation
 (runs/power_baseline.rst).
 
-Release 1.2 is **not signed off**. Its latest layout is the reset mend run
-(runs/release_1_2_reset_run.rst), `make signoff` in a clean clone at
-27556aa. It carries the reset mends (specification, Resets): the event flops
-of the bus input and line output, the core domain's lookup mask, and the SRAM
-wrapper's check that leaves out the change made by `rst_n`. Sign-off passed
-every check but clocks and the routing tool item, and with signoff/pending
-updated from it the clocks check reads open on two rows: the clock slew at
-the typical corner (168.5 ps against 150 on 2 of 2,700 pins) and the
-shift-mode port skew of `core_clk` (1.268 ns against 1.2). Every own check
-passed, `make reset-assert-timing` among them. Figures below are from the
-reset mend run unless named; the clock balance run of 6ead350
-(runs/release_1_2_skew_run.rst) is the layout before the mends.
+Release 1.2 is **not signed off**. Its latest layout is the antenna run
+(runs/release_1_2_antenna_run.rst), `make signoff` at 48f630a from
+synthesis. It carries the reset mends (specification, Resets) and a diode or
+the driving cell's output beside every macro input pin and every gate that a
+macro drives (specification, Antenna diodes at the macros). Sign-off ended
+OPEN: every check passed but clocks and the routing tool item, whose missing
+items stand in signoff/pending: the clock slew at the typical corner
+(248.7 ps against 150 on 2 of 2,700 pins) and the shift-mode port skew of
+`core_clk` (1.224 ns against 1.2). Every own check passed, the strict
+antenna check on the GDS with no gate flagged among them. Figures below are
+from the antenna run unless named; the reset mend run of 27556aa
+(runs/release_1_2_reset_run.rst) is the layout before the diodes.
 
-| Target | Required | 1.2, reset mend run (27556aa) | 1.2, clock balance run (6ead350) | 1.1 on the same basis | State |
+| Target | Required | 1.2, antenna run (48f630a) | 1.2, reset mend run (27556aa) | 1.1 on the same basis | State |
 | --- | --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.812 mW, 38.5% below | 16.470 mW | 27.320 mW (power baseline) | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.199 ns | +0.120 ns | +0.135 ns | met |
-| Hold, every mode and corner | no negative slack | +0.050 ns | +0.051 ns | +0.106 ns | met |
-| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | passed | 0.178 ns | met | met |
-| Clock slew at the typical corner | 150 ps | 168.5 ps (2 of 2,700 pins) | 146.8 ps | 100.9 ps | open |
-| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.268 ns (a_q[3]) | 1.216 ns | 0.565 ns | open |
-| Static drop at the peak power | 1.6% per rail | 0.546% on the worse rail | 0.553%, 0.470% | 0.673%, 0.732% | met |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.899 mW, 38.1% below | 16.812 mW | 27.320 mW (power baseline) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.133 ns | +0.199 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.057 ns | +0.050 ns | +0.106 ns | met |
+| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | passed | passed | met | met |
+| Clock slew at the typical corner | 150 ps | 248.7 ps (2 of 2,700 pins) | 168.5 ps | 100.9 ps | open |
+| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.224 ns (a_q[3]) | 1.268 ns | 0.565 ns | open |
+| Static drop at the peak power | 1.6% per rail | 0.53% on VDD, 0.46% on VSS | 0.546% on the worse rail | 0.673%, 0.732% | met |
 | Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | passed | met |
-| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 93.3% and 95.0% | 86.7% and 95.0% mutants | passed | met |
-| Spares, decap | 2% within 150 um, 70% | 2.47%, farthest 138.9 um; 77.5% | 2.50%, 136.2 um; 75.1% | 2.20%, 78.0% | met |
-| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.966 ns on core_clk, 1.470 ns on bus_clk (own report) | 0.997 ns, 1.602 ns | | open |
+| Antenna on the GDS, a diffusion counted only from the metal that joins it (own check) | clean | 0 gates flagged | not run (de368b6 rebuilt: 2 gates over 220, worst 234.7) | not run | met |
+| Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 93.3% and 95.0% | the same | passed | met |
+| Spares, decap | 2% within 150 um, 70% | 2.45%, farthest 138.9 um; 76.6% | 2.47%, 138.9 um; 77.5% | 2.20%, 78.0% | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.988 ns on core_clk, 1.539 ns on bus_clk (own report) | 0.966 ns, 1.470 ns | | open |
 
 On the clock balance run's layout, `make views` wrote and read back 14
 views, `make merge-base` removed only fill from the keep-out, and `make
@@ -141,7 +142,7 @@ equals the 1.0 release run's (f6ba9c1), which is given beside it.
 | Clock slew, port skew, capacitance, fanout | kit and sign-off limits | 100.9 ps; bus_clk 0.150 ns of 0.5, core_clk in shift 0.565 ns of 1.2; no slew, capacitance or fanout miss | the same | met |
 | LVS of the GDS | clean | 20 of 20 items | 20 of 20 items | met |
 | DRC of the GDS with seal ring and density fill | clean | sign-off's DRC: 0 violations, density included | sign-off's DRC: 0 violations; the kit's deck run flat on the merge base: markers only inside the kit's cells and one density window at the emptied square (sixth run's GDS, the same layout) | met by sign-off; the kit's deck marks the kit's cells (above) |
-| Antenna | clean | 0 nets | 0 nets | met |
+| Antenna | clean | 0 nets in sign-off's check; the strict check on the GDS (below) was not run on 1.1 | the same | met by sign-off; the strict check not run |
 | Static IR drop per rail | 1.6% at the peak workload's power, fed by one VDD and one VSS pad a side | 0.506% on VDD, 0.614% on VSS at 57.5 mW | the same | met |
 | Signal routing layers | Metal1 to Metal5 | no signal wire above Metal5; the 48 ports sit on their TopMetal2 bond pads, which the sign-off routing check counts | the same | open in signoff/pending as a tool item |
 | Gate-level simulation | every run, random and all-ones starts | 24 of 24, 1.1 bench on the 1.1 netlists | 24 of 24 | met |
