@@ -142,6 +142,23 @@ ECO rounds closed it.
 
 The picture is runs/craterlet_1_2_antenna_run.png.
 
+Tree-stage trial
+----------------
+
+A change to the tree stage was tried in a clone of fbe9854, from this run's
+placed database: every register on a branch or long-wire buffer's net with
+other loads, farther than 150 um from the driver, got a buffer of the
+driver's size beside it (34 buffers, ``u_tsi_a.u_ram0.dout[24]`` among them,
+and also clock gates of the SRAM collars). Its ``make signoff`` passed the
+clock slew at the typical corner and the shift-mode port skew of
+``core_clk``, so that the four pending clock rows found nothing under them,
+but failed setup by 0.347 ns on one endpoint,
+``u_core.u_ingress_fifo.rd_binary[0]_reg`` to
+``u_core.u_tsi_b.arrival_byte[4]_reg``, through an ``sg13g2_and2_2`` that
+drives 0.41 pF towards the lane B channel, which the ECO rounds did not
+mend. Hold was +0.051 ns and logic power 16.959 mW. The change is not in the
+flow.
+
 Not checked
 -----------
 
