@@ -187,6 +187,15 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 332,505
+   * - Release 1.2, first layout with diodes (release_1_2_antenna_run)
+     - e1d2fea and d2c9f12, main-tree build
+     - GDS, sign-off complete, SIGNOFF FAIL on electrical: slew 0.655 ns on 7 A_BM pins of u_tsi_a.u_ram0 (limit 0.595), diodes legalized up to 66 um from their starts; strict antenna check 0 gates flagged
+     - +0.205 (signoff, extracted)
+     - 0
+     - +0.050
+     - 0
+     - 0 antenna nets, 0 gates in the strict check
+     - 341,390
    * - Release 1.2, antenna run (release_1_2_antenna_run)
      - 48f630a, main-tree build, make signoff from synthesis
      - GDS, sign-off complete, SIGNOFF OPEN (clocks and the routing tool item pending): diodes at the macros, strict antenna check on the GDS 0 gates flagged; clock slew 248.7 ps on 2 pins, core_clk shift port skew 1.224 ns; logic power 16.899 mW
@@ -196,3 +205,12 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets, 0 gates in the strict check
      - 338,863
+   * - Release 1.2, tree-stage trial (release_1_2_antenna_run)
+     - fbe9854 with far-register buffers at the tree stage, not committed; stages before the tree from the antenna run
+     - GDS, sign-off complete, SIGNOFF FAIL on slack: clock slew and core_clk shift skew met, setup -0.347 ns on rd_binary[0] to u_tsi_b.arrival_byte[4]
+     - -0.347 (signoff, extracted)
+     - -0.347
+     - +0.051
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 338,880

@@ -170,7 +170,7 @@ stage-slack:
 # diffusion counted only from the metal that joins it; the stricter copy of
 # the kit's deck is written at run time in the check's folder, and the stage
 # stamp skips the run while the GDS, the kit's deck and the script are the
-# same (about half an hour on the chip)
+# same (334 s on the chip in the antenna run)
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef \
 	bondpad_70x70.lef RM_IHPSG13_1P_256x48_c2_bm_bist.lef)

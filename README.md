@@ -180,7 +180,7 @@ driver's or a diode's diffusion only from the metal that joins it, and judges
 every net against the limit of 200 for an unprotected gate. A ratio above the
 limit but not above 220 is listed and stands, since the copy is stricter than
 the kit's rule; anything above 220, and any via, poly, contact or diode item,
-fails. It takes about half an hour on the chip. `make antenna-strict-bad`
+fails. On the chip it took 334 s in the antenna run. `make antenna-strict-bad`
 (in `make test` and `make own-checks-bad`) shows it failing on two small
 layouts from the kit's cells, a gate's wire over the limit and the same wire
 with a diode that only Metal2 joins, which the kit's deck passes, and on a
