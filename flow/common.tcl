@@ -330,11 +330,8 @@ proc hardened_cell {inst} {
 
 # where a pin's diode starts: outside the cell on the side that the pin
 # faces, past the halo where the rows begin, and inside the core
-proc diode_start {inst x y} {
+proc diode_start {inst x y width height} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::antenna_diode]
-    set width [$master getWidth]
-    set height [$master getHeight]
     set offset [expr {round(($::macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
     set box [$inst getBBox]
     set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
@@ -355,6 +352,9 @@ proc diode_start {inst x y} {
 # outputs only, on nets that reach a standard cell
 proc macro_diode_targets {} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::antenna_diode]
+    set width [$master getWidth]
+    set height [$master getHeight]
     set targets {}
     foreach inst [$block getInsts] {
         if {![hardened_cell $inst]} {
@@ -375,7 +375,8 @@ proc macro_diode_targets {} {
                     continue
                 }
                 incr core_pins
-                if {[[$other_inst getMaster] getName] ne $::antenna_diode && [$other isInputSignal]} {
+                if {$direction eq "OUTPUT" && [[$other_inst getMaster] getName] ne $::antenna_diode
+                    && [$other isInputSignal]} {
                     lappend gates $other
                 }
             }
@@ -385,7 +386,7 @@ proc macro_diode_targets {} {
             if {$direction eq "INPUT"} {
                 set box [$iterm getBBox]
                 lappend targets [list $name $iterm {*}[diode_start $inst \
-                    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] input]
+                    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height] input]
             } elseif {$direction eq "OUTPUT"} {
                 foreach gate $gates {
                     set box [[$gate getInst] getBBox]
@@ -427,6 +428,12 @@ proc nearest_diffusion {iterm x y side} {
     return $best
 }
 
+# marks an interval of a row taken, keeping the row's intervals sorted
+proc take_interval {rows index x0 x1} {
+    lset rows $index 6 [lsort -integer -index 0 [concat [lindex $rows $index 6] [list [list $x0 $x1]]]]
+    return $rows
+}
+
 # free places for diodes: every row segment with the cells that no
 # legalization moves and the diodes already placed, as sorted intervals
 proc diode_rows {} {
@@ -448,8 +455,7 @@ proc diode_rows {} {
         foreach row $rows {
             lassign $row x0 y0 x1 y1
             if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                lset rows $index 6 [lsort -integer -index 0 [concat [lindex $row 6] \
-                    [list [list [$box xMin] [$box xMax]]]]]
+                set rows [take_interval $rows $index [$box xMin] [$box xMax]]
             }
             incr index
         }
@@ -539,8 +545,7 @@ proc add_macro_diodes {prefix {status PLACED}} {
             set row [lindex $rows $row_index]
             $diode setOrient [lindex $row 5]
             $diode setLocation $site_x [lindex $row 1]
-            lset rows $row_index 6 [lsort -integer -index 0 [concat [lindex $row 6] \
-                [list [list $site_x [expr {$site_x + $width}]]]]]
+            set rows [take_interval $rows $row_index $site_x [expr {$site_x + $width}]]
             $diode setPlacementStatus $status
         }
         [$diode findITerm A] connect [$iterm getNet]

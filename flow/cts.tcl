@@ -14,6 +14,18 @@ foreach macro $macros {
     }
 }
 
+# the clock muxes' test inputs leave it as well, and are tapped afterwards
+# where shift mode needs them
+set clock_muxes [lmap inst [$block getInsts] {
+    expr {[string match $clock_mux_pattern [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $clock_muxes] == 0} {
+    error "no instance matches clock_mux_pattern $clock_mux_pattern"
+}
+foreach mux $clock_muxes {
+    [$mux findITerm $clock_mux_test_pin] disconnect
+}
+
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -root_buf $cts_root_buffer -tree_buf $cts_tree_buffer \
@@ -145,6 +157,65 @@ foreach net [$block getNets] {
 }
 close $spread_report
 puts "spread leaves: $spread_index buffers, listed in $report_dir/cts_spread_leaves.tsv"
+
+# far registers
+# a branch buffer can drive a register beside its leaf buffers, and the
+# split above takes only nets of registers, so such a register can hang
+# hundreds of um from its driver, across a macro, with a slow edge. Each
+# register on a mixed net farther than half the leaf span from the driver
+# gets a buffer of the driver's size at its side, shared with the net's
+# other far registers within the leaf span of it.
+set far_report [open $report_dir/cts_far_registers.tsv w]
+puts $far_report "net\tdriver\tregisters\tdistance_um"
+set far_limit [expr {$cts_leaf_span * $dbu / 2}]
+set far_index 0
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![is_repeater [$driver getInst]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    set mixed 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![[[$iterm getInst] getMaster] isSequential]} {
+            set mixed 1
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+            lappend far [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    if {!$mixed} {
+        continue
+    }
+    while {[llength $far] > 0} {
+        lassign [lindex $far 0] x0 y0
+        set group {}
+        set rest {}
+        foreach load $far {
+            lassign $load x y
+            if {abs($x - $x0) + abs($y - $y0) <= $limit} {
+                lappend group $load
+            } else {
+                lappend rest $load
+            }
+        }
+        set far $rest
+        puts $far_report [format "%s\t%s\t%s\t%.1f" [$net getName] [$inst getName] \
+            [join [lmap load $group {lindex $load 2}] ,] \
+            [expr {(abs($x0 - $driver_x) + abs($y0 - $driver_y)) / double($dbu)}]]
+        buffer_group $inst $net $group far_register_$far_index
+        incr far_index
+    }
+}
+close $far_report
+puts "far registers: $far_index buffers, listed in $report_dir/cts_far_registers.tsv"
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -391,7 +462,7 @@ foreach macro $macros {
         set arrival [get_property [get_pins [[$output getInst] getName]/X] arrival_max_rise]
         lassign [[$output getInst] getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set fits [expr {$arrival + $macro_tap_delay <= $target}]
+        set fits [expr {$arrival + $clock_tap_delay <= $target}]
         set candidate [list $fits $distance $arrival $output]
         if {$best eq "" || ($fits && (![lindex $best 0] || $distance < [lindex $best 1]))
             || (!$fits && ![lindex $best 0] && $arrival < [lindex $best 2])} {
@@ -400,7 +471,7 @@ foreach macro $macros {
     }
     lassign $best fits distance arrival output
 
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] macro_clock_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_tap_buffer] macro_clock_$index]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [$output getNet]
@@ -415,16 +486,81 @@ foreach macro $macros {
     incr index
 }
 close $taps
+
+# test clock taps
+# in shift core_clk reaches each mux's domain through the mux's test input,
+# so that input hangs where the domain's mean arrival in shift meets the
+# mean of the core_clk registers, to which sign-off holds the port registers
+# of every domain in that mode. The domain's tree below the mux is taken
+# from its functional arrival, since both inputs pass the same tree, and a
+# tap's own wire is estimated at clock_tap_wire_delay.
+set scan_registers [domain_registers $scan_clock_port]
+if {[llength $scan_registers] == 0} {
+    error "no register is clocked by $scan_clock_port"
+}
+set scan_mean [mean_arrival $scan_registers]
+set mux_taps {}
+set index 0
+foreach mux $clock_muxes {
+    set name [$mux getName]
+    set clocks [get_property [get_pins $name/X] clocks]
+    if {[llength $clocks] != 1} {
+        error "$name passes [llength $clocks] clocks in the functional mode"
+    }
+    set domain [get_name $clocks]
+    set domain_mean [mean_arrival [domain_registers $domain]]
+    set functional_input [get_property [get_pins $name/$clock_mux_functional_pin] arrival_max_rise]
+    set target [expr {$scan_mean - $domain_mean + $functional_input}]
+
+    set pin_box [[$mux findITerm $clock_mux_test_pin] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach output $tree_outputs {
+        set arrival [get_property [get_pins [[$output getInst] getName]/X] arrival_max_rise]
+        lassign [[$output getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set estimate [expr {$arrival + $clock_tap_delay + $clock_tap_wire_delay * $distance / $dbu / 1000.0}]
+        set miss [expr {abs($estimate - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $estimate $distance $output]
+        }
+    }
+    lassign $best miss estimate distance output
+
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_tap_buffer] test_clock_$index]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$output getNet]
+    set net [odb::dbNet_create $block test_clock_${index}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    [$mux findITerm $clock_mux_test_pin] connect $net
+    lappend mux_taps [list $name $domain $domain_mean $functional_input $target [[$output getNet] getName] \
+        $estimate [expr {$distance / double($dbu)}]]
+    incr index
+}
+
+estimate_parasitics -placement
+set taps [open $report_dir/test_clock_taps.tsv w]
+puts $taps "mux\tdomain\tscan_mean_ns\tdomain_mean_ns\tfunctional_input_ns\ttarget_ns\ttap_net\testimate_ns\tdistance_um\ttest_input_ns\tshift_mean_ns"
+foreach tap $mux_taps {
+    lassign $tap name domain domain_mean functional_input target tap_net estimate distance
+    set test_input [get_property [get_pins $name/$clock_mux_test_pin] arrival_max_rise]
+    puts $taps [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%.3f\t%.0f\t%.3f\t%.3f" $name $domain $scan_mean \
+        $domain_mean $functional_input $target $tap_net $estimate $distance $test_input \
+        [expr {$domain_mean - $functional_input + $test_input}]]
+}
+close $taps
 detailed_placement
 
 # gate outputs
 # the tree builder puts a gated branch's root buffer at the centre of the
 # gate's registers, a FIFO word's 18 registers spread up to 500 um, and where
-# that centre falls on a macro, legalization carries the buffer up to 335 um
-# from its gate. The gate (sg13g2_slgcp_1, the weakest driver on the tree)
-# then drove up to 0.22 pF of wire with a 1.1 ns edge and made its branch the
-# latest of bus_clk, so a buffer goes right at the output of each gate whose
-# loads lie farther away than gate_output_reach
+# that centre falls on a macro, legalization carries the buffer hundreds of
+# um from its gate. The gate (sg13g2_slgcp_1, the weakest driver on the tree)
+# would then drive that wire with a slow edge, so a buffer goes right at the
+# output of each gate whose loads lie farther away than gate_output_reach
 estimate_parasitics -placement
 set gate_output_index 0
 foreach gate [$block getInsts] {

@@ -21,9 +21,9 @@ tee -quiet -variable estimate_log {estimate_parasitics -global_routing}
 
 # a round on a database that an earlier round resized can find nets whose
 # global routes miss a pin (EST-0026), and the resizer then stops on such a
-# net or on one that it changes beside it (RSZ-0074, seen twice on the second
-# functional round, also after those nets were routed again), so such a
-# round estimates the nets that it creates or changes from placement
+# net or on one that it changes beside it (RSZ-0074), even after those nets
+# are routed again, so such a round estimates the nets that it creates or
+# changes from placement
 set block [ord::get_db_block]
 set stale_nets [lsort -unique [regexp -all -inline {in net \S+\.} $estimate_log]]
 if {[llength $stale_nets] > 0} {
@@ -81,11 +81,10 @@ proc remove_decap_near {inst room} {
 }
 
 # legalizes the given cells with every other placed cell held; where that
-# fails (DPL-0036, seen once on a repeater in a full channel beside the
-# ungated clock leaves' delay buffers), the decap goes from three times the
-# room, and then the logic cells within the room move too, clock-tree cells
-# and registers aside, so that each step frees more sites than the one before
-# (the moved cells' nets are routed again with the rest)
+# fails (DPL-0036, a repeater in a full channel), the decap goes from three
+# times the room, and then the logic cells within the room move too,
+# clock-tree cells and registers aside, so that each step frees more sites
+# than the one before (the moved cells' nets are routed again with the rest)
 proc legalize_holding_others {moving} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {

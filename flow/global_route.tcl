@@ -37,21 +37,35 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_power.rpt
 
 # diodes at the macro pins and at the gates that a macro drives, after the
-# last repair that can move a pin to a new net: each takes a free site near
-# its start and is held there while the logic is legalized around it, and a
+# repairs that can move a pin to a new net: each takes a free site near its
+# start and is held there while the logic is legalized around it, and a
 # further round covers the targets that legalization moved out of reach
-global_route -start_incremental
-for {set round 0} {$round < 3} {incr round} {
-    set diodes [add_macro_diodes macro_diode LOCKED]
-    if {[llength $diodes] == 0} {
-        break
-    }
-    detailed_placement
-    foreach diode $diodes {
-        $diode setPlacementStatus PLACED
+proc place_macro_diodes {prefix} {
+    for {set round 0} {$round < 3} {incr round} {
+        set diodes [add_macro_diodes $prefix LOCKED]
+        if {[llength $diodes] == 0} {
+            break
+        }
+        detailed_placement
+        foreach diode $diodes {
+            $diode setPlacementStatus PLACED
+        }
     }
 }
+
+global_route -start_incremental
+place_macro_diodes macro_diode
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_diodes.rpt
+
+# the logic that the diodes pushed aside is routed again, often around a
+# macro, so setup is repaired once more, and a target that a new buffer put
+# on another net gets its diode
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin
+detailed_placement
+place_macro_diodes macro_diode_timing
+global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_diode_timing.rpt
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

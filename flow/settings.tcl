@@ -26,12 +26,10 @@ set fast_libs [list \
     $kit_lib_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 
 # extraction puts Metal5 at about twice the platform's capacitance, since it
-# runs between the macro straps, and the lower layers lower; the capacitances
-# were fitted to the extracted parasitics of this die, plus 10% for the max RC
-# corner, and the resistances are the platform's. On the first 1.2 layout the
-# nets that the global-route estimate put over 0.05 pF read 1.10 times that
-# estimate once extracted (952 nets, max RC file), so each capacitance is the
-# earlier fit times 1.10
+# runs between the macro straps, and the lower layers lower. The capacitances
+# are fitted to the extracted parasitics of this die at the max RC corner,
+# including the longer routes that the detailed router takes, and the
+# resistances are the platform's.
 set layer_rc {
     Metal2 {2.53519e-03 1.485e-04}
     Metal3 {1.54329e-03 1.892e-04}
@@ -103,12 +101,10 @@ set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# left to choose, the tree builder put sg13g2_buf_16 at every level and
-# dummy loads on short branches; on the first 1.2 placement, buf_8 in the
-# tree, buf_4 at the leaves and no dummy loads halved the clock power at the
-# default activity (11.33 to 5.73 mW) with the same slack after the tree's
-# repair (core_clk setup +0.066 ns, hold +0.101 ns); buf_2 leaves saved
-# 0.47 mW more and left the gated branches 0.1 ns wider apart
+# left to choose, the tree builder puts sg13g2_buf_16 at every level and
+# dummy loads on short branches; buf_8 in the tree, buf_4 at the leaves and
+# no dummy loads take half the clock power for the same slack, and weaker
+# leaves spread the gated branches' arrivals
 set cts_tree_buffer sg13g2_buf_8
 set cts_sink_buffer sg13g2_buf_4
 set cts_dummy_load -dont_use_dummy_load
@@ -123,23 +119,27 @@ set gate_delay_buffer sg13g2_buf_4
 set gate_delay_tolerance 0.05
 set gate_delay_buffers_max 8
 set clock_skew_target 0.6
-# bus_clk's 576 gated ingress flops reach their clock pins after its 110
-# ungated ones (1.2 release run at f803ed2, slow corner: means 3.223 and
-# 2.551 ns), so its port registers missed sign-off's 0.5 ns port skew
-# (0.691 ns); the ungated flops are delayed to the domain's mean arrival plus
-# the offset. In that run the domain's mean was 2.766 ns at the tree stage's
-# estimate and 3.115 ns extracted, while the ungated mean read 2.55 ns at both
+# bus_clk's 576 gated ingress flops reach their clock pins about 0.7 ns
+# after its ungated ones, which hold the port registers, and port skew counts
+# from the domain's mean, so the ungated flops are delayed to that mean plus
+# the offset. The offset is what the gated registers' mean gains from the
+# tree stage's estimate to extraction, while the ungated mean keeps its value.
 set ungated_balance_clocks {bus_clk}
 set ungated_balance_offset {bus_clk 0.35}
 set macro_clock_port core_clk
 set macro_clock_pins {A_CLK A_BIST_CLK}
-set macro_clock_buffer sg13g2_buf_8
+set clock_tap_buffer sg13g2_buf_8
 set macro_clock_lead 1.0
-set macro_tap_delay 0.15
-# the SRAM's Liberty allows a 0.5952 ns edge on its inputs at the slow corner;
-# in the first 1.2 run the repair left one SRAM's A_MEN at 0.66 ns behind a
-# 100 um wire, since it judged the driver's edge (0.49 ns), so every macro
-# input over this target gets a buffer at the pin after each repair
+set clock_tap_delay 0.15
+# a tap's unbuffered wire, in ns per mm at the slow corner
+set clock_tap_wire_delay 0.3
+set clock_mux_pattern *_clk_mux.u_cell
+set clock_mux_functional_pin A0
+set clock_mux_test_pin A1
+# the SRAM's Liberty allows a 0.5952 ns edge on its inputs at the slow
+# corner, and the repair judges the driver's edge, not the edge at the end of
+# a long wire, so every macro input over this target gets a buffer at the pin
+# after each repair
 set macro_input_slew_target 0.45
 set macro_input_buffer sg13g2_buf_4
 set hold_margin 0.1
@@ -163,8 +163,7 @@ set spare_flop sg13g2_dfrbp_1
 set route_setup_margin 0.25
 set route_cap_margin 25
 # Metal3 keeps 55% of its tracks, because at 50% the incremental route after
-# the first repair left one track of horizontal overflow where the ingress
-# FIFO's gated clocks cross (GRT-0116)
+# repair overflows by a track where the ingress FIFO's gated clocks cross
 set route_layer_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
@@ -172,9 +171,7 @@ set antenna_margin 10
 # a macro's input pin or a gate that a macro drives counts as protected by a
 # diffusion within this distance of its diode's start, which for a pin is
 # outside the macro halo, where the rows begin, so that a pin's wire to its
-# nearest diffusion stays within about 30 um; on the layout without diodes,
-# the antenna check on the GDS flagged gates inside one macro, near its
-# address pins, at ratios of 200 to 235
+# nearest diffusion stays within about 30 um
 set macro_diode_reach 20.0
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set decap_gap_cells {sg13g2_fill_2 sg13g2_fill_1}
