@@ -313,6 +313,66 @@ proc buffer_macro_inputs {prefix file} {
     return $index
 }
 
+# slow data edges
+# a weak gate on a long wire has a slow edge, which slows the next gate too,
+# and the repair judges such a net by an estimate that can read well short of
+# extraction where routes crowd around the macros, so every standard-cell
+# output on a data net whose edge is over data_slew_target gets a buffer at
+# the driver that takes all its loads; nets into pads, which the line bus
+# balance sets by hand, and dont_touch cells are left alone
+proc buffer_slow_drivers {prefix file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $file w]
+    puts $report "driver\tslew_ns\tloads\tbuffer"
+    set slow {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+                || [$net isSpecial] || [$net isDoNotTouch]} {
+                continue
+            }
+            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew eq "" || $slew <= $::data_slew_target} {
+                continue
+            }
+            lappend slow [list $iterm $name $slew]
+        }
+    }
+    set index 0
+    foreach entry $slow {
+        lassign $entry iterm name slew
+        set net [$iterm getNet]
+        set loads {}
+        set pad 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                set pad [expr {$pad || [[[$other getInst] getMaster] isPad]}]
+                lappend loads [get_pins "[[$other getInst] getName]/[[$other getMTerm] getName]"]
+            }
+        }
+        if {$pad || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set buffer ${prefix}_$index
+        insert_buffer -buffer_cell $::slow_driver_buffer -net [$net getName] -load_pins $loads \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $buffer -net_name ${buffer}_out
+        puts $report [format "%s\t%.3f\t%d\t%s" $name $slew [llength $loads] $buffer]
+        incr index
+    }
+    close $report
+    puts "$index slow data edges buffered, listed in $file"
+    return $index
+}
+
 # antenna diodes at the SRAMs: OpenROAD's antenna check counts none of the
 # metal inside a macro, and the metal between an SRAM and the top's gates
 # joins a diffusion only through whatever layers the route takes, so every

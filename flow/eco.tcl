@@ -197,6 +197,7 @@ global_route -start_incremental
 # does not push a long net over its limit
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 buffer_macro_inputs macro_input_$eco_name $report_dir/${eco_name}_macro_inputs.tsv
+buffer_slow_drivers slow_edge_$eco_name $report_dir/${eco_name}_slow_edges.tsv
 if {$mode eq "shift"} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent \
         -skip_buffer_removal -skip_gate_cloning

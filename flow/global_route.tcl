@@ -16,6 +16,7 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports $line_bus_ports]
 repair_design -slew_margin $slew_margin -cap_margin $route_cap_margin
 buffer_macro_inputs macro_input_route $report_dir/global_route_macro_inputs.tsv
+buffer_slow_drivers slow_edge_route $report_dir/global_route_slow_edges.tsv
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/global_route_congestion_repair.rpt

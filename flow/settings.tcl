@@ -142,6 +142,10 @@ set clock_mux_test_pin A1
 # after each repair
 set macro_input_slew_target 0.45
 set macro_input_buffer sg13g2_buf_4
+# about 40% of the cells' Liberty limit (2.5 ns) at the slow corner, where
+# a gate's delay grows steeply with a slower edge at its input
+set data_slew_target 1.0
+set slow_driver_buffer sg13g2_buf_4
 set hold_margin 0.1
 set shift_sdc constraints/shift.sdc
 set shift_hold_margin 0.2

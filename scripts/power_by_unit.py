@@ -11,7 +11,7 @@ from collections import defaultdict
 FLOW_GROUPS = [
     ("clock tree", re.compile(r"^(clkbuf_|clkload|clock_split_|leaf_split_|far_register_|macro_clock_|test_clock_|cts_|gate_delay_|ungated_delay_|gate_output_)")),
     ("pads", re.compile(r"^(u_pad|g_|IO_BOND_)")),
-    ("hold and repair buffers", re.compile(r"^(hold|rebuffer|split|buffer|input|output|wire|place|load_slew|max_cap|max_length|fanout|clone|gate_clone|eco_)")),
+    ("hold and repair buffers", re.compile(r"^(hold|rebuffer|split|buffer|input|output|wire|place|load_slew|max_cap|max_length|fanout|clone|gate_clone|eco_|slow_edge_)")),
     ("spare cells", re.compile(r"^spare_")),
     ("scan lock-up latches", re.compile(r"^scan_lockup_")),
 ]
