@@ -431,11 +431,14 @@ covered where one lies within 20 um of its diode's start, which for a pin is
 just outside the macro halo, where the rows begin, and for a gate at its
 east edge.
 
-The flow adds the diodes after the last repair at global routing. Each takes
+The flow adds the diodes after the repairs at global routing. Each takes
 the nearest free site to its start and is held there while the logic is
 legalized around it, and up to two further rounds cover the targets that the
-legalization moved out of reach. Each ECO round adds a diode where its repair
-moved a pin or a gate to a new net with no diffusion beside it.
+legalization moved out of reach. The logic that the diodes push aside is
+routed again, often around a macro, so setup is repaired once more and the
+targets that this repair moved get their diodes in the same way. Each ECO
+round adds a diode where its repair moved a pin or a gate to a new net with
+no diffusion beside it.
 
 The pads' pins get none, because they face the core edge, where for the
 south-east pads the keep-out begins, so a diode would land tens of um away on
@@ -748,14 +751,32 @@ branch can be legalized hundreds of microns from the gate, which is the
 weakest driver in the tree. In ``bus_clk`` 84% of the flops sit behind gates
 and reach them late, so the ungated flops on each leaf net get
 ``sg13g2_buf_4`` delay buffers of their own until they arrive 0.35 ns after
-the domain's mean at the tree stage's estimate. That offset is the amount by
-which extraction moved the domain's mean beyond that estimate in the first
-release run, and it keeps the port registers within sign-off's 0.5 ns of the
-mean arrival. The roots of the
+the domain's mean at the tree stage's estimate. That offset is about what
+extraction adds to the domain's mean beyond that estimate, and it keeps the
+port registers within sign-off's 0.5 ns of the mean arrival. The roots of the
 trees and of the gated branches, and one branch level below each gate, are
 ``sg13g2_buf_16``; the other branch levels are ``sg13g2_buf_8`` and the
 leaves ``sg13g2_buf_4``, each driving at most eight clock pins. The trees
-have no dummy loads. The flow then recovers power by downsizing cells on paths with
+have no dummy loads.
+
+No register waits behind a long clock wire. A leaf whose flops span more than
+300 um is split into parts within that span, each behind a buffer of the
+leaf buffer's size. A branch buffer can also drive a register beside its
+leaf buffers, and such a register farther than 150 um from the buffer gets a
+buffer of its own beside it, shared with the net's other far registers
+within 300 um. The clock slew limit of 150 ps at the typical corner is
+otherwise broken by a register across a macro from its branch.
+
+In scan shift ``core_clk`` reaches ``bus_clk``'s and ``spi_clk``'s registers
+through the test inputs of the clock muxes, and sign-off holds the port
+registers of every domain in that mode within 1.2 ns (3% of 40 ns) of the
+mean arrival of all registers. The mux and ``bus_clk``'s tree below it take
+about 0.6 ns longer than ``core_clk``'s tree from its root, so each mux's
+test input is kept off the tree while it is built and is then joined,
+through an ``sg13g2_buf_8`` at the mux, to the tree output whose estimated
+arrival puts the domain's mean in shift nearest ``core_clk``'s. ``bus_clk``'s
+mux takes the first buffer after the ``core_clk`` pad, and ``spi_clk``'s a
+branch deeper in the tree. The flow then recovers power by downsizing cells on paths with
 positive slack after the clock trees and after routing. The spare mix gains
 one ``sg13g2_dfrbp_1`` in every cluster, with its clock, data and reset tied
 low, so a later metal change can add state. Because the gated netlist has
