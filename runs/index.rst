@@ -214,3 +214,21 @@ Each row is a run that decided something. Times are slow-corner figures with
      - 0
      - 0 (kit DRC with density); 0 antenna nets
      - 338,880
+   * - Release 1.2, first clock run (release_1_2_clock_run)
+     - 32ec91e, clean clone, make signoff from synthesis
+     - GDS, sign-off complete, SIGNOFF FAIL on slack and electrical: clock slew 74.0 ps and core_clk shift port skew 0.465 ns met; setup -0.127 ns on rd_binary[1] to u_tsi_b.arrival_byte[2], slew 2.636 ns on 9 scan enable pins
+     - -0.127 (signoff, extracted)
+     - -0.127
+     - +0.081
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets
+     - 336,294
+   * - Release 1.2, clock run (release_1_2_clock_run)
+     - e68aa4e, clean clone, make signoff from synthesis; sign-off again at 4edfa6c on the same build
+     - GDS, sign-off complete, SIGNOFF OPEN (the routing tool item): clock slew 70.7 ps, core_clk shift port skew 0.481 ns, strict antenna check 0 gates flagged; logic power 16.967 mW
+     - +0.217 (signoff, extracted)
+     - 0
+     - +0.070
+     - 0
+     - 0 (kit DRC with density); 0 antenna nets, 0 gates in the strict check
+     - 339,220

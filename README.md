@@ -8,7 +8,7 @@ multiframe indicator and sequence number into its H4 or K4 byte. The core runs
 at 133 MHz with six 256 x 48 SRAMs (two row buffers per lane and two
 connection-memory banks) and 62 pads on 64 pad sites.
 
-![Release 1.2 routed layout, antenna run](runs/craterlet_1_2_antenna_run.png)
+![Release 1.2 routed layout, clock run](runs/craterlet_1_2_clock_run.png)
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, and the design review in `doc/design_review.rst`.
@@ -24,33 +24,35 @@ The power check now reads the peak of the workload, the bank copy after a
 mixed-order commit, with the macros' access energy counted in simulation
 (runs/power_baseline.rst).
 
-Release 1.2 is **not signed off**. Its latest layout is the antenna run
-(runs/release_1_2_antenna_run.rst), `make signoff` at 48f630a from
-synthesis. It carries the reset mends (specification, Resets) and a diode or
+Release 1.2 is **not signed off**. Its latest layout is the clock run
+(runs/release_1_2_clock_run.rst), `make signoff` at e68aa4e in a clean clone,
+from synthesis. It carries the reset mends (specification, Resets), a diode or
 the driving cell's output beside every macro input pin and every gate that a
-macro drives (specification, Antenna diodes at the macros). Sign-off ended
-OPEN: every check passed but clocks and the routing tool item, whose missing
-items stand in signoff/pending: the clock slew at the typical corner
-(248.7 ps against 150 on 2 of 2,700 pins) and the shift-mode port skew of
-`core_clk` (1.224 ns against 1.2). Every own check passed, the strict
-antenna check on the GDS with no gate flagged among them. Figures below are
-from the antenna run unless named; the reset mend run of 27556aa
-(runs/release_1_2_reset_run.rst) is the layout before the diodes.
+macro drives (specification, Antenna diodes at the macros), and the clock tree
+and repair changes of the clock run. Sign-off on that build, run again at
+4edfa6c with the clock rows gone from signoff/pending, ended in SIGNOFF OPEN:
+every check passed, clocks among them, but the routing check's tool item
+(below). The project's own clock balance report also misses its 0.6 ns
+target and stands in signoff/pending. Every other own check passed, the
+strict antenna check on the GDS with no gate flagged among them. Figures
+below are from the clock run unless named. No ECO script or metal-change
+patch applies to 1.2; release 1.1's stand at its commit (below).
 
-| Target | Required | 1.2, antenna run (48f630a) | 1.2, reset mend run (27556aa) | 1.1 on the same basis | State |
+| Target | Required | 1.2, clock run (e68aa4e) | 1.2, antenna run (48f630a) | 1.1 on the same basis | State |
 | --- | --- | --- | --- | --- | --- |
-| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.899 mW, 38.1% below | 16.812 mW | 27.320 mW (power baseline) | met |
-| Setup, every mode and corner, extracted | no negative slack | +0.133 ns | +0.199 ns | +0.135 ns | met |
-| Hold, every mode and corner | no negative slack | +0.057 ns | +0.050 ns | +0.106 ns | met |
-| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | passed | passed | met | met |
-| Clock slew at the typical corner | 150 ps | 248.7 ps (2 of 2,700 pins) | 168.5 ps | 100.9 ps | open |
-| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 1.224 ns (a_q[3]) | 1.268 ns | 0.565 ns | open |
-| Static drop at the peak power | 1.6% per rail | 0.53% on VDD, 0.46% on VSS | 0.546% on the worse rail | 0.673%, 0.732% | met |
+| Logic power on the peak window (total less pads and macros) | at most 20.49 mW, 25% below 1.1 | 16.967 mW, 37.9% below | 16.899 mW | 27.320 mW (power baseline) | met |
+| Setup, every mode and corner, extracted | no negative slack | +0.217 ns | +0.133 ns | +0.135 ns | met |
+| Hold, every mode and corner | no negative slack | +0.070 ns | +0.057 ns | +0.106 ns | met |
+| Port-register skew, bus_clk, slow corner | within 0.5 ns of the domain's mean | 0.212 ns | passed | met | met |
+| Clock slew at the typical corner | 150 ps | 70.7 ps | 248.7 ps (2 of 2,700 pins) | 100.9 ps | met |
+| Port-register skew, core_clk in shift, slow corner | within 1.2 ns | 0.481 ns | 1.224 ns (a_q[3]) | 0.565 ns | met |
+| Slew, capacitance and fanout | kit and sign-off limits | 28 of 28 items | 28 of 28 | met | met |
+| Static drop at the peak power | 1.6% per rail | 0.548% on the worse rail | 0.53% on VDD, 0.46% on VSS | 0.673%, 0.732% | met |
 | Equivalence, crossings, LVS, DRC with density, antenna, gate-level simulation | clean | passed, LVS 20 of 20, 24 of 24 runs | passed | passed | met |
-| Antenna on the GDS, a diffusion counted only from the metal that joins it (own check) | clean | 0 gates flagged | not run (de368b6 rebuilt: 2 gates over 220, worst 234.7) | not run | met |
+| Antenna on the GDS, a diffusion counted only from the metal that joins it (own check) | clean | 0 gates flagged | 0 gates flagged | not run | met |
 | Bench, coverage, mutants | every run, 90%, 85% and 70% | 17 of 17, 99.6% and 99.1%, 93.3% and 95.0% | the same | passed | met |
-| Spares, decap | 2% within 150 um, 70% | 2.45%, farthest 138.9 um; 76.6% | 2.47%, 138.9 um; 77.5% | 2.20%, 78.0% | met |
-| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 0.988 ns on core_clk, 1.539 ns on bus_clk (own report) | 0.966 ns, 1.470 ns | | open |
+| Spares, decap | 2% within 150 um, 70% | 2.44%, farthest 138.9 um; 76.7% | 2.45%, 138.9 um; 76.6% | 2.20%, 78.0% | met |
+| Clock balance, gated against ungated sinks of one domain | within 0.6 ns | 1.044 ns on core_clk, 1.685 ns on bus_clk (own report) | 0.988 ns, 1.539 ns | | open |
 
 On the clock balance run's layout, `make views` wrote and read back 14
 views, `make merge-base` removed only fill from the keep-out, and `make
@@ -180,7 +182,7 @@ driver's or a diode's diffusion only from the metal that joins it, and judges
 every net against the limit of 200 for an unprotected gate. A ratio above the
 limit but not above 220 is listed and stands, since the copy is stricter than
 the kit's rule; anything above 220, and any via, poly, contact or diode item,
-fails. On the chip it took 334 s in the antenna run. `make antenna-strict-bad`
+fails. On the chip it took 475 s in the clock run. `make antenna-strict-bad`
 (in `make test` and `make own-checks-bad`) shows it failing on two small
 layouts from the kit's cells, a gate's wire over the limit and the same wire
 with a diode that only Metal2 joins, which the kit's deck passes, and on a
