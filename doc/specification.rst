@@ -776,10 +776,16 @@ test input is kept off the tree while it is built and is then joined,
 through an ``sg13g2_buf_8`` at the mux, to the tree output whose estimated
 arrival puts the domain's mean in shift nearest ``core_clk``'s. ``bus_clk``'s
 mux takes the first buffer after the ``core_clk`` pad, and ``spi_clk``'s a
-branch deeper in the tree. The flow then recovers power by downsizing cells on paths with
-positive slack after the clock trees and after routing. The spare mix gains
-one ``sg13g2_dfrbp_1`` in every cluster, with its clock, data and reset tied
-low, so a later metal change can add state. Because the gated netlist has
-fewer cells, a cluster now holds one gate of each of the eight kinds and the
-flop, 360 gates and 45 flops in 45 clusters, 2.48% of the instances with the
+branch deeper in the tree.
+
+The flow recovers power by downsizing cells on paths with positive slack
+after the clock trees and after routing. A standard-cell output on a data net
+whose edge is over 1.0 ns at the slow corner gets an ``sg13g2_buf_4`` beside
+it that takes all its loads, at global routing and in each ECO round,
+because the repair judges such a net from estimates that read short of
+extraction where the routes crowd around the macros. The spare mix gains one
+``sg13g2_dfrbp_1`` in every cluster, with its clock, data and reset tied low,
+so a later metal change can add state. Because the gated netlist has fewer
+cells, a cluster now holds one gate of each of the eight kinds and the flop,
+360 gates and 45 flops in 45 clusters, 2.48% of the instances with the
 farthest cell 136.2 um from a cluster (first 1.2 run).
