@@ -196,3 +196,11 @@ Not checked
 The hand-off views, merge base, board outputs, the kit's full DRC deck,
 ``make own-checks-bad`` and ``make release-1.1`` were not run on this layout.
 The clock balance stands in signoff/pending.
+
+The tree stage picks each test clock tap by an estimate and does not hold
+the result to sign-off's 1.2 ns itself. Only sign-off's clocks check does.
+``bus_clk``'s tap is a 599 um unbuffered wire on the net of the pad's first
+buffer, which also feeds the root of ``core_clk``'s tree. The slow-edge
+buffers of global routing can still be removed or downsized by the repair
+and power recovery that follow them there. The ECO rounds buffer what is
+left, 34 drivers in this run.
